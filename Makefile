@@ -197,6 +197,21 @@ ci-signoff-top:
 ci-vt-mix: build/pucch_engine/place_timing.rpt
 	python3 scripts/vt_mix.py build/pucch_engine/8_dpl.v --check
 
+# targets that the sign-off command does not measure
+.PHONY: reset-check pass-bus-check ir-split
+
+reset-check:
+	python3 scripts/reset_check.py
+
+PASS_BUS_NETLIST ?= build/pucch_top/synth.v
+
+pass-bus-check: $(PASS_BUS_NETLIST)
+	python3 scripts/pass_bus_check.py $(PASS_BUS_NETLIST)
+
+# reads report.json of each level's signoff run in build/signoff/LEVEL
+ir-split:
+	python3 scripts/ir_split.py
+
 # layout pictures, from the DEF of detailed placement
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 kit_lefs := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
