@@ -22,7 +22,7 @@ TOOLS := $(shell $(YOSYS) -V; openroad -version)
 
 .DELETE_ON_ERROR:
 .PHONY: all engine top synth-top ci-engine early-engine early-top check-floorplan check-top-floorplan \
-    pictures ci ci-model ci-signoff-engine ci-signoff-top ci-vt-mix FORCE
+    pictures ci ci-model ci-signoff-engine ci-signoff-top ci-vt-mix flat-timing FORCE
 
 all: engine top
 
@@ -168,6 +168,24 @@ early-top: build/pucch_top/synth.v
 check-floorplan: build/pucch_engine/8_dpl.odb
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py build/pucch_engine/2_floorplan.odb build/pucch_engine/8_dpl.odb --legalized
 
+# Scan shift simulation of both levels. The chains are traced in each
+# netlist and held to the stitch's log and database. SCAN_NETLIST_STAGE=final
+# takes the routed netlists. Both levels run even when the first one fails.
+SCAN_NETLIST_STAGE ?= 8_dpl
+scan_netlists := $(foreach level,pucch_engine pucch_top,build/$(level)/$(SCAN_NETLIST_STAGE).v)
+
+# the placed netlist is written with the placement report
+build/pucch_engine/8_dpl.v: build/pucch_engine/place_timing.rpt ;
+build/pucch_top/8_dpl.v: build/pucch_top/place_timing.rpt ;
+
+.PHONY: scan-shift
+scan-shift: $(scan_netlists) build/pucch_engine/pucch_engine_typical.lib
+	@status=0; \
+	    python3 scripts/scan_shift.py build/pucch_engine/$(SCAN_NETLIST_STAGE).v || status=1; \
+	    python3 scripts/scan_shift.py build/pucch_top/$(SCAN_NETLIST_STAGE).v \
+	        --black-box-lib build/pucch_engine/pucch_engine_typical.lib || status=1; \
+	    exit $$status
+
 # The whole CI run. Its parts are independent, so make -j runs them side by
 # side. signoff exits non-zero on FAIL and ERROR only.
 ci: ci-model ci-signoff-engine ci-signoff-top ci-engine early-engine early-top check-top-floorplan ci-vt-mix
@@ -224,6 +242,19 @@ runs/pictures/%_placed.png: build/%/8_dpl.odb scripts/layout_picture.py
 	    $(kit_lefs) $(filter %.lef,$($*_VIEWS))
 
 pictures: runs/pictures/pucch_engine_placed.png runs/pictures/pucch_top_placed.png
+
+# flat timing of the top with each engine from its own netlist and SPEF
+FLAT_TOP_NETLIST ?= build/pucch_top/final.v
+FLAT_ENGINE_NETLIST ?= build/pucch_engine/final.v
+FLAT_TOP_SPEF ?= build/pucch_top/final.spef
+FLAT_ENGINE_SPEF ?= build/pucch_engine/final.spef
+FLAT_JOBS ?= 1
+flat_spef = $(if $(FLAT_NO_PARASITICS),--no-parasitics,--top-spef $(FLAT_TOP_SPEF) --engine-spef $(FLAT_ENGINE_SPEF))
+flat_clocks = $(if $(FLAT_CLOCKS),--clocks $(FLAT_CLOCKS))
+
+flat-timing:
+	python3 scripts/flat_timing.py --top-netlist $(FLAT_TOP_NETLIST) --engine-netlist $(FLAT_ENGINE_NETLIST) \
+	    $(flat_spef) $(flat_clocks) --jobs $(FLAT_JOBS) --threads $(THREADS) --out build/flat_timing
 
 FORCE:
 

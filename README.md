@@ -71,9 +71,11 @@ What is open, each with its cause in `signoff/pending`:
 * the engine is about three times the planned size, so its outline is
   172.8 um square rather than 140 um, and the top 751.68 x 375.84 um
   rather than 620 x 310 um;
-* gate-level simulation of the final netlists waits for routing, and
-  flat timing, the scan shift simulation, the four-state reset check and
-  the IR split have no committed script or result yet;
+* gate-level simulation and flat timing of the final netlists wait for
+  routing. On the placed netlists without parasitics, flat timing misses
+  hold by 10.3 ps at SS and 11.3 ps at FF, from `scan_in` into four
+  engines. The scan shift simulation, the four-state reset check and the
+  IR split have no committed script or result yet;
 * the saturation ECO has not started.
 
 `signoff` is the sign-off command that this project needs and does not
@@ -97,7 +99,9 @@ build folder took 22 minutes on this machine with four threads.
 | `make engine` | engine through placement and its views, in `build/pucch_engine/` |
 | `make top` | top through placement, in `build/pucch_top/` |
 | `make engine-route` | engine clock tree, routing, GDS (not yet through) |
+| `make flat-timing` | flat timing of the top with every engine from its own netlist and SPEF, in `build/flat_timing/` (waits for the routed levels) |
 | `make pictures` | the placement pictures in `runs/pictures/` |
+| `make scan-shift` | scan shift simulation of both levels' placed netlists (`SCAN_NETLIST_STAGE=final` for routed ones) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
 `THREADS` (default 6) pins OpenROAD's thread count and `SIGNOFF_JOBS`
