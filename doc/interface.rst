@@ -294,8 +294,11 @@ PRB to the lowest-numbered engine that has a credit, and takes that credit.
 An engine returns its credit when it can take another PRB in time
 (:doc:`spec`, credit lead). After ``rst_n`` every engine has one credit.
 Within a PRB the dispatcher takes one word a cycle while the source offers
-one, and passes the source's pauses on to the engine. A word with no PRB
-open waits, like a descriptor, until a credit is free and
+one, and passes the source's pauses on to the engine. ``re_ready`` stays 1
+after the last word of a PRB if the dispatcher still holds a credit and
+``CONTROL.enable`` is 1, so a source that offers a word every cycle passes
+its PRBs back to back, 169 cycles each, while credits last. A word with no
+PRB open waits, like a descriptor, until a credit is free and
 ``CONTROL.enable`` is 1.
 
 ``re_ready`` is 0 from the first edge at which ``rst_n`` is sampled 0 (a

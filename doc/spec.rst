@@ -375,17 +375,17 @@ lanes need the new PRB:
    * - descriptor and 168 REs
      - 169
    * - RE broadcast to the engine
-     - at most 6
+     - at most 7
    * - correlation of 14 symbols
      - 224
    * - first staging load
      - about 8
    * - margin for other engines on the RE port
-     - about 187
+     - about 186
 
-A PRB therefore waits at most ``600 - 181 = 419`` cycles for the lanes
+A PRB therefore waits at most ``600 - 182 = 418`` cycles for the lanes
 after its last RE is written. Its report leaves within
-``419 + 1,536 + 40 = 1,995`` cycles, against the bound of 1.6 PRB intervals
+``418 + 1,536 + 40 = 1,994`` cycles, against the bound of 1.6 PRB intervals
 (2,560 cycles at two lanes).
 
 Rate
@@ -495,7 +495,8 @@ Top
      - Function
    * - ``pucch_dispatch``
      - spine, west end
-     - framing, descriptor check, credits, engine select, padding
+     - RE input register, framing, descriptor check, credits, engine
+       select, padding
    * - ``pucch_re_stage`` x 4
      - spine, one per column
      - registered RE broadcast to the column's two engines, credit return
@@ -518,6 +519,17 @@ Top
 Column ``c`` holds ``u_engine_c`` in the north row and ``u_engine_(c+4)`` in
 the south row. The RE broadcast and the report chain run west to east along
 the spine.
+
+The dispatcher registers ``re_valid``, ``re_sop`` and ``re_data`` before
+any decision, so an RE input reaches only that register and ``re_ready``.
+The framing and credit state therefore runs one cycle behind the port.
+``re_ready`` is computed from the next value of that state, together with
+the returned credits and the ``CONTROL.enable`` copy that the state takes
+at the same edge, so the port sees the same ``re_ready`` as a dispatcher
+without the input register. The register adds one cycle to the RE
+broadcast and none to the credit return, since a returned credit reaches
+``re_ready`` directly. A word taken at the port reaches the input register
+of an engine in the far column seven cycles later.
 
 Floorplan
 ---------

@@ -22,6 +22,13 @@ module pucch_dispatch (
   localparam int PRB_WORDS = 169;
   localparam int SYMBOLS = 14;
 
+  logic         port_take;
+  logic         port_valid;
+  logic         port_sop;
+  logic [127:0] port_data;
+  logic [7:0]   credit_return_q;
+  logic         enable_q;
+
   logic [127:0] in_data;
   logic         in_sop;
   logic         in_forward;
@@ -32,17 +39,36 @@ module pucch_dispatch (
   logic [3:0]   startup_count;
   logic         started;
 
-  logic         take;
   logic         last_word;
   logic [2:0]   select;
   logic [7:0]   credits_kept;
   logic [7:0]   credits_granted;
-  logic         credit_held;
   logic         dispatch_pending;
 
-  assign take = re_valid & re_ready;
-  assign last_word = word_step ? word_count == 8'(PRB_WORDS - 2) : word_count == 8'(PRB_WORDS - 1);
-  assign started = startup_count[3];
+  // port register
+  // the RE inputs are registered before any decision, and the returned
+  // credits and enable with them, so the state below runs one cycle behind
+  // the port and re_ready is worked out from the state's next value
+  assign port_take = re_valid & re_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      port_valid <= 1'b0;
+    else
+      port_valid <= port_take;
+  end
+
+  always_ff @(posedge clk) begin
+    if (re_ready) begin
+      port_sop <= re_sop;
+      port_data <= re_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    credit_return_q <= credit_return;
+    enable_q <= enable;
+  end
 
   // engine select
   always_comb begin
@@ -53,42 +79,49 @@ module pucch_dispatch (
     end
   end
 
-  assign credits_kept = credits | credit_return;
-  assign credits_granted = (credits & ~(8'd1 << select)) | credit_return;
-  assign credit_held = |credits_kept;
-  assign dispatch_pending = pending & (!padding | last_word) & (|credits) & enable;
+  assign credits_kept = credits | credit_return_q;
+  assign credits_granted = (credits & ~(8'd1 << select)) | credit_return_q;
+  assign last_word = word_step ? word_count == 8'(PRB_WORDS - 2) : word_count == 8'(PRB_WORDS - 1);
+  assign dispatch_pending = pending & (!padding | last_word) & (|credits) & enable_q;
+  assign started = startup_count[3];
 
-  // next state when no word is taken: padding and the held descriptor
-  logic       open_none;
-  logic       padding_none;
-  logic       pending_none;
-  logic       ready_none;
+  // next state
+  // a word is taken only while neither padding nor holding a descriptor
+  logic [7:0] credits_next;
+  logic       prb_open_next;
+  logic       padding_next;
+  logic       pending_next;
+  logic       restart;
+  logic       word_step_next;
+  logic [7:0] word_count_next;
 
-  assign open_none = dispatch_pending | (prb_open & !(padding & last_word));
-  assign padding_none = padding & !last_word;
-  assign pending_none = pending & !dispatch_pending;
-  assign ready_none = started & (open_none ? !padding_none : (!pending_none & credit_held & enable));
-
-  // next state when a word is taken, which happens only with re_ready high
-  // and so never while padding or holding a descriptor
-  logic       ready_sop;
-  logic       ready_word;
-
-  assign ready_sop = !prb_open;
-  assign ready_word = (prb_open & !last_word) | (credit_held & enable);
-
-  // the port inputs arrive late, so each next state above is prepared from
-  // registers alone and take and re_sop only select between them
-  always_ff @(posedge clk) begin
-    if (!rst_n || !port_rst_n)
-      re_ready <= 1'b0;
-    else if (!take)
-      re_ready <= ready_none;
-    else if (re_sop)
-      re_ready <= ready_sop;
-    else
-      re_ready <= ready_word;
+  always_comb begin
+    if (!port_valid) begin
+      credits_next = dispatch_pending ? credits_granted : credits_kept;
+      prb_open_next = dispatch_pending | (prb_open & !(padding & last_word));
+      padding_next = padding & !last_word;
+      pending_next = pending & !dispatch_pending;
+      restart = dispatch_pending;
+      word_step_next = padding | dispatch_pending;
+    end else if (port_sop) begin
+      credits_next = prb_open ? credits_kept : credits_granted;
+      prb_open_next = 1'b1;
+      padding_next = prb_open;
+      pending_next = prb_open;
+      restart = !prb_open;
+      word_step_next = !prb_open;
+    end else begin
+      credits_next = credits_kept;
+      prb_open_next = prb_open & !last_word;
+      padding_next = padding;
+      pending_next = pending;
+      restart = 1'b0;
+      word_step_next = prb_open;
+    end
   end
+
+  // word count, one edge late: the PRB holds word_count + word_step words
+  assign word_count_next = restart ? 8'd0 : word_count + 8'(word_step);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -101,27 +134,21 @@ module pucch_dispatch (
       prb_event <= 1'b0;
       framing_event <= 1'b0;
     end else begin
+      credits <= credits_next;
+      prb_open <= prb_open_next;
+      padding <= padding_next;
+      pending <= pending_next;
       if (!started)
         startup_count <= startup_count + 4'd1;
-      if (!take) begin
-        credits <= dispatch_pending ? credits_granted : credits_kept;
-        prb_open <= open_none;
-        padding <= padding_none;
-        pending <= pending_none;
+      if (!port_valid) begin
         in_forward <= dispatch_pending;
         prb_event <= dispatch_pending;
         framing_event <= 1'b0;
-      end else if (re_sop) begin
-        credits <= prb_open ? credits_kept : credits_granted;
-        prb_open <= 1'b1;
-        padding <= prb_open;
-        pending <= prb_open;
+      end else if (port_sop) begin
         in_forward <= !prb_open;
         prb_event <= !prb_open;
         framing_event <= prb_open;
       end else begin
-        credits <= credits_kept;
-        prb_open <= prb_open & !last_word;
         in_forward <= prb_open;
         prb_event <= 1'b0;
         framing_event <= !prb_open;
@@ -129,36 +156,56 @@ module pucch_dispatch (
     end
   end
 
-  // word count, one edge late: the PRB holds word_count + word_step words,
-  // so that take selects the step and never reaches the adder
-  logic restart;
-
-  assign restart = take ? (re_sop & !prb_open) : dispatch_pending;
-
   always_ff @(posedge clk) begin
-    if (restart)
-      word_count <= 8'd0;
-    else
-      word_count <= word_count + 8'(word_step);
-  end
-
-  always_ff @(posedge clk) begin
-    if (take)
-      word_step <= re_sop ? !prb_open : prb_open;
-    else
-      word_step <= padding | dispatch_pending;
-  end
-
-  always_ff @(posedge clk) begin
+    word_count <= word_count_next;
+    word_step <= word_step_next;
     if (restart)
       engine <= select;
   end
 
-  // input register
+  // re_ready, from the state after this edge
+  // these repeat the decisions above one edge ahead, with the credits and
+  // enable that the registers take at this edge, so the port sees the same
+  // re_ready as if it fed the state directly
+  logic last_word_none;
+  logic dispatch_none;
+  logic credit_held;
+  logic open_none;
+  logic padding_none;
+  logic pending_none;
+  logic ready_none;
+  logic ready_sop;
+  logic ready_word;
+
+  assign last_word_none = word_step_next ? word_count_next == 8'(PRB_WORDS - 2) : word_count_next == 8'(PRB_WORDS - 1);
+  assign dispatch_none = pending_next & (!padding_next | last_word_none) & (|credits_next) & enable;
+  assign credit_held = |(credits_next | credit_return);
+  assign open_none = dispatch_none | (prb_open_next & !(padding_next & last_word_none));
+  assign padding_none = padding_next & !last_word_none;
+  assign pending_none = pending_next & !dispatch_none;
+
+  // the startup count follows the reset and not the port, so it is not
+  // taken one edge ahead
+  assign ready_none = started & (open_none ? !padding_none : (!pending_none & credit_held & enable));
+  assign ready_sop = !prb_open_next;
+  assign ready_word = (prb_open_next & !last_word_none) | (credit_held & enable);
+
   always_ff @(posedge clk) begin
-    if (re_ready) begin
-      in_data <= re_data;
-      in_sop <= re_sop;
+    if (!rst_n || !port_rst_n)
+      re_ready <= 1'b0;
+    else if (!port_take)
+      re_ready <= ready_none;
+    else if (re_sop)
+      re_ready <= ready_sop;
+    else
+      re_ready <= ready_word;
+  end
+
+  // word register
+  always_ff @(posedge clk) begin
+    if (port_valid) begin
+      in_data <= port_data;
+      in_sop <= port_sop;
     end
   end
 
@@ -223,6 +270,6 @@ module pucch_dispatch (
     if (!rst_n)
       checking <= 1'b1;
 
-  port_only_when_idle : assert property (@(posedge clk) disable iff (!rst_n || !checking) !re_ready || (!padding && !pending));
+  word_only_when_idle : assert property (@(posedge clk) disable iff (!rst_n || !checking) !port_valid || (!padding && !pending));
 
 endmodule

@@ -52,15 +52,15 @@ is an estimate. The commit is the one whose files reproduce the run.
      - 10,477
      - about 80,000
    * - :doc:`top_placement`
-     - 6d19215
+     - pending
      - detailed placement
-     - -70.9
-     - -1,085
-     - not read
+     - +9.5
+     - 0
+     - +22.0
      - not run
      - not run
      - see record
-     - 18,083
+     - 18,607
    * - :doc:`bench_and_mutants`
      - 1debc6e
      - RTL bench

@@ -79,3 +79,45 @@ left four survivors:
 Both full mutation runs took 17 to 19 minutes on four cores. Neither was
 repeated after the new tests were added; the new runs were checked against
 the mutated netlist of the engine-level run, selecting each survivor.
+
+RE input register
+-----------------
+
+With the dispatcher's RE input register in place, every bench run passed
+at both levels and the workload figures stayed at 3,201 detections per
+slot, a 1,537-cycle PRB interval and a 1,985-cycle report latency. The
+top's mutation run caught 27 of 30 mutants over all modules and 18 of 20 in
+control logic. It drew four from the dispatcher and caught all four. None
+of its five survivors is in the dispatcher:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Survivor
+     - Outcome
+   * - divisor of the format 0 bit index changed from 3 to 2 in index 3
+       of engine 3's decision, lane 1
+     - equivalent: index 3 takes part only in format 1, where its bit
+       index is 3 whatever the divisor
+   * - SE pin of a clock gate stuck at 0
+     - no functional effect while ``scan_en`` is 0, as in the first run
+   * - a Booth ``two`` digit of engine 4's lane 1 also set where the
+       ``one`` digit is set
+     - equivalent: the product takes the ``one`` digit first
+   * - engine 2's metric-RAM read enabled on the first block
+     - equivalent: the first block adds nothing from the read data
+   * - upstream-full flag of the westmost report stage stuck at 0
+     - equivalent, as in the first run
+
+Two mutants of the new ``re_ready`` logic were also applied by hand. One
+held ``re_ready`` at 0 for a cycle after the last word of each PRB, and the
+bench passed, since nothing stated that PRBs pass the port back to back.
+The interface manual now states it, and the ``workload`` run checks that
+the first eight PRBs after reset are taken 169 cycles apart. The run
+failed on that mutant (descriptor 1 taken 170 edges after descriptor 0)
+and passes on the RTL and on the dispatcher without the input register.
+The other ignored a credit returned in the same cycle, so ``re_ready`` rose
+a cycle late when every credit was out. It still passes the bench, because
+the interface does not state how soon a returned credit reaches
+``re_ready`` and the bench sees the credits only through the ports.

@@ -1097,10 +1097,21 @@ module pucch_tb;
     wait_reports();
   endtask
 
+  // every engine holds a credit after rst_n, and the source never pauses,
+  // so the first eight prbs pass the port back to back
+  task automatic check_back_to_back();
+    for (int i = 1; i < ENGINES; i++) begin
+      if (prb_open_edge[i] != prb_open_edge[i - 1] + PRB_WORDS)
+        fail($sformatf("descriptor %0d taken at edge %0d, %0d edges after descriptor %0d", i, prb_open_edge[i],
+                       prb_open_edge[i] - prb_open_edge[i - 1], i - 1));
+    end
+  endtask
+
   task automatic test_workload();
     watchdog_cycles = 60000;
     pass_percent = 90;
     run_stream("workload");
+    check_back_to_back();
     print_figures();
     final_checks();
   endtask

@@ -24,7 +24,7 @@ macros' typical-only views.
 
 | Target | Specification | Measured | Where |
 | --- | --- | --- | --- |
-| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | engine placed WNS +3.1 ps; top placed WNS -70.9 ps | `runs/engine_placement.rst`, `runs/top_placement.rst` |
+| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | engine placed WNS +3.1 ps; top placed WNS +9.5 ps | `runs/engine_placement.rst`, `runs/top_placement.rst` |
 | register clock | 614.4 MHz, `clk` divided by two, synchronous | constrained as a generated clock; timed at top placement | `constraints/` |
 | scan shift | 200 MHz | shift-mode SDC at 5 ns at both levels; not timed on a layout | `constraints/` |
 | uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
@@ -40,7 +40,7 @@ macros' typical-only views.
 | layers | engine M1-M5, top M1-M7, M8-M9 power | set in the flow; not routed | `flow/` |
 | static IR drop | 3% per rail (0.6% engine, 2.4% top) | not run | |
 | engine size | about 26,000 cells (bar 78,000) | 76,421 synthesized | `runs/engine_synthesis.rst` |
-| top size | about 14,000 cells (bar 42,000) | 11,651 synthesized | `runs/engine_synthesis.rst` |
+| top size | about 14,000 cells (bar 42,000) | 12,087 synthesized | `runs/top_placement.rst` |
 | saturation ECO | at most 3% of engine cells | not started | |
 | sign-off | SIGNOFF PASS at both levels and flat | not signed off | `signoff/pending` |
 
@@ -58,7 +58,8 @@ The design is **not signed off**. What is closed:
 * constraints by mode and level, which pass `signoff run --early` at both
   levels;
 * the engine through detailed placement with scan (four chains) at WNS
-  +3.1 ps, and the top through detailed placement with its five chains.
+  +3.1 ps, and the top through detailed placement with its five chains at
+  WNS +9.5 ps.
 
 What is open, each with its cause in `signoff/pending`:
 
@@ -66,8 +67,6 @@ What is open, each with its cause in `signoff/pending`:
   engine trial overflowed global routing in the channel between the grid
   buffers and missed clock slew and skew in its gated branches
   (`runs/engine_cts_route_trial.rst`);
-* the top's placed timing: WNS -70.9 ps from `re_sop` into the dispatcher,
-  against about -41 ps wanted at placement;
 * the engine is about three times the planned size, so its outline is
   172.8 um square rather than 140 um, and the top 751.68 x 375.84 um
   rather than 620 x 310 um;
