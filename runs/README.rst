@@ -52,7 +52,7 @@ is an estimate. The commit is the one whose files reproduce the run.
      - 10,477
      - about 80,000
    * - :doc:`top_placement`
-     - pending
+     - fdbfc44
      - detailed placement
      - +9.5
      - 0
@@ -62,7 +62,7 @@ is an estimate. The commit is the one whose files reproduce the run.
      - see record
      - 18,607
    * - :doc:`bench_and_mutants`
-     - 1debc6e
+     - fdbfc44
      - RTL bench
      - n/a
      - n/a
