@@ -22,7 +22,7 @@ TOOLS := $(shell $(YOSYS) -V; openroad -version)
 
 .DELETE_ON_ERROR:
 .PHONY: all engine top synth-top ci-engine early-engine early-top check-floorplan check-top-floorplan \
-    pictures ci ci-model ci-signoff-engine ci-signoff-top ci-vt-mix flat-timing FORCE
+    pictures ci ci-model ci-signoff-engine ci-signoff-top ci-vt-mix flat-timing power-sources FORCE
 
 all: engine top
 
@@ -229,6 +229,12 @@ pass-bus-check: $(PASS_BUS_NETLIST)
 # reads report.json of each level's signoff run in build/signoff/LEVEL
 ir-split:
 	python3 scripts/ir_split.py
+
+# sign-off feed points, from the top's grid: the via stacks over each engine
+# and the bump array
+power-sources: build/pucch_top/3_pdn.odb scripts/power_sources.py
+	python3 scripts/power_sources.py build/pucch_top/pucch_engine.feeds signoff/pucch_engine_power.toml
+	python3 scripts/power_sources.py build/pucch_top/pucch_top.bumps signoff/pucch_top_power.toml
 
 # layout pictures, from the DEF of detailed placement
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)

@@ -550,19 +550,31 @@ The engine's six macros take 6,483 um2:
    * - ``fakeram_256x128`` (grid buffer)
      - 16.72 x 84.0
      - 2
-     - west edge, side by side, pins east, 12 um escape channel between
+     - stacked on the west edge, pins east
    * - ``fakeram7_64x256`` (corr buffer)
      - 33.25 x 46.8
      - 2
-     - stacked at the centre east, pins west
+     - north and south edges, one column east of the correlator, pins west
    * - ``fakeregfile_128x64`` (metric RAM)
      - 8.36 x 33.6
      - 2
      - east edge beside their lanes, pins west
 
 The macros' pins are on their west edge in the library, so the grid
-buffers are mirrored. The correlator stands east of the grid buffers and
-west of the corr buffers, so its input and output paths are short. The
+buffers are mirrored. The macros block M1 to M4 and the engine's only layer
+above them, M5, runs north to south, so a macro is a wall to east-west
+wires and each grid buffer must face open rows. The two grid buffers are
+therefore stacked on the west edge with a few rows between them, whose
+rails join the M5 straps over the buffers to the rest of the grid. Side by
+side with a 12 um escape channel, as first planned, the outer buffer's pins
+could leave only through the channel on M5 and global routing overflowed
+there. A soft blockage at half density keeps the first 6 um east of the
+grid buffers' pins clear for their escape routes. The correlator stands
+east of the grid buffers and west of the corr buffers, so its input and
+output paths are short. The corr buffers stand on the north and south
+edges of their column rather than stacked at its centre, where they walled
+the correlator off from the lanes and their read data overflowed global
+routing in the rows between them. The
 decision unit and the port registers fill the band along the south edge,
 with the RE ports at the west end and the report ports at the east end.
 The drain registers and their neighbourhood keep placement room for the
@@ -570,8 +582,8 @@ saturation change.
 
 With about 4,100 um2 of cells at the planned 54% start utilization the
 outline is ``(4,100 + 6,483) / 0.54 = 19,600`` um2, about 140 x 140 um. The
-macro columns take 45.4 um (grid buffers and channel), 33.3 um (corr
-buffers) and 8.4 um (metric RAMs) of the 140 um width. The outline is
+macro columns take 16.7 um (grid buffers), 33.3 um (corr buffers) and
+8.4 um (metric RAMs) of the 140 um width. The outline is
 fixed from the first synthesis and checked against these widths.
 
 Top
@@ -600,6 +612,15 @@ of the register tree, which covers the macros' 50 ps hold time and speeds
 their reads. The top's tree drives each engine's ``clk`` pin early by the
 engine's measured insertion delay at each corner, so the spine registers
 and the engines' port registers are balanced in flat timing.
+
+Each clock gate drives up to a few hundred registers spread across its
+unit. Before the tree is built, the gate is cloned next to every group of
+at most 16 registers within 16 um (half perimeter), and the clones drive
+their registers directly. The gates are then leaves of one tree with the
+free registers, and a gated register is clocked later than a free one by
+the gate's own delay, about 30 ps at the slow corner. The clones of a gate
+share its enable, which is fanned out to them by a buffer tree built by
+location.
 
 Port budgets count from the mean clock arrival at the port registers, so
 the clock latency inside a level does not use up its port budgets. The

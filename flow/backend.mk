@@ -24,8 +24,26 @@ build/pucch_engine/final.gds build/pucch_engine/final.spef: build/pucch_engine/f
 build/pucch_engine/clock_report_cts.txt: build/pucch_engine/9_cts.odb scripts/clock_report.py
 	python3 scripts/clock_report.py $< --output $@
 
-build/pucch_engine/clock_report.txt: build/pucch_engine/final.odb build/pucch_engine/final.spef scripts/clock_report.py
-	python3 scripts/clock_report.py $< --spef build/pucch_engine/final.spef --output $@
+build/pucch_engine/clock_report.txt build/pucch_engine/insertion.txt &: build/pucch_engine/final.odb \
+    build/pucch_engine/final.spef scripts/clock_report.py
+	python3 scripts/clock_report.py $< --spef build/pucch_engine/final.spef --output build/pucch_engine/clock_report.txt \
+	    --insertion build/pucch_engine/insertion.txt
+
+# views of the routed engine for the top's back end, one session a corner
+build/pucch_engine/pucch_engine_final.lef: build/pucch_engine/final.odb build/pucch_engine/hash/abstract
+	@rm -f $@
+	$(call run_stage,pucch_engine,abstract_final_lef,env $(call stage_env,pucch_engine) VIEW=lef VIEW_STAGE=final \
+	    $(OPENROAD) flow/abstract.tcl)
+
+build/pucch_engine/pucch_engine_final_%.lib: build/pucch_engine/final.odb build/pucch_engine/hash/abstract
+	@rm -f $@
+	$(call run_stage,pucch_engine,abstract_final_$*,env $(call stage_env,pucch_engine) VIEW=$* VIEW_STAGE=final \
+	    $(OPENROAD) flow/abstract.tcl)
+
+engine_final_views := build/pucch_engine/pucch_engine_final.lef \
+    $(foreach corner,slow typical fast,build/pucch_engine/pucch_engine_final_$(corner).lib) \
+    build/pucch_engine/insertion.txt
 
 .PHONY: engine-route
-engine-route: build/pucch_engine/final.gds build/pucch_engine/clock_report_cts.txt build/pucch_engine/clock_report.txt
+engine-route: build/pucch_engine/final.gds build/pucch_engine/clock_report_cts.txt build/pucch_engine/clock_report.txt \
+    $(engine_final_views)

@@ -1,5 +1,4 @@
 source flow/common.tcl
-set_thread_count 8
 if {[info exists ::env(BUILD_DIR)]} {
     set out $::env(BUILD_DIR)
 }
@@ -37,12 +36,152 @@ foreach term [$clock_net getITerms] {
 }
 puts "sram clock pins: [llength [concat {*}[dict values $sram_pins]]] on [dict size $sram_pins] macros"
 
-# The tree carries no non-default rule, since repair_timing after it can stop
+# recursive halving by location, for clock-gate clones and scan enable buffers
+proc split_groups {points fanout {span 1e12}} {
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] <= 1 || ([llength $points] <= $fanout && $width + $height <= $span)} {
+        return [list $points]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat \
+        [split_groups [lrange $sorted 0 [expr {$half - 1}]] $fanout $span] \
+        [split_groups [lrange $sorted $half end] $fanout $span]]
+}
+
+# clock gate clones
+# Each gate drives up to a few hundred registers across its unit. A clone of
+# the gate next to each group of up to sixteen registers, within 16 um
+# (half perimeter), drives them directly, so that the gates are leaves of the
+# main tree like its buffers.
+set gate_fanout 16
+set gate_span [ord::microns_to_dbu 16.0]
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set clones 0
+set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {
+    list [[$inst getMaster] getName] $inst
+}] ICG*]
+foreach gate $gates {
+    set inst [lindex $gate 1]
+    $inst swapMaster $gate_master
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach term [$gated_net getITerms] {
+        if {[$term isInputSignal]} {
+            lassign [$term getAvgXY] found x y
+            lappend sinks [list $x $y $term]
+        }
+    }
+    set groups [split_groups $sinks $gate_fanout $gate_span]
+    set x 0
+    set y 0
+    foreach point [lindex $groups 0] {
+        incr x [lindex $point 0]
+        incr y [lindex $point 1]
+    }
+    $inst setLocation [expr {$x / [llength [lindex $groups 0]]}] [expr {$y / [llength [lindex $groups 0]]}]
+    foreach group [lrange $groups 1 end] {
+        set name [$inst getName]_clone_$clones
+        set clone [odb::dbInst_create $block $gate_master $name]
+        set net [odb::dbNet_create $block ${name}_gclk]
+        $net setSigType CLOCK
+        foreach pin {CLK ENA SE} {
+            [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        [$clone findITerm GCLK] connect $net
+        set x 0
+        set y 0
+        foreach point $group {
+            lassign $point px py term
+            incr x $px
+            incr y $py
+            $term disconnect
+            $term connect $net
+        }
+        $clone setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $clone setPlacementStatus PLACED
+        incr clones
+    }
+}
+puts "clock gate clones: $clones"
+
+# enable trees
+# The clones of a gate share its enable net, which now spans the whole unit.
+# Each such net gets a tree of buffers by location, as repair_design would
+# string them in a chain.
+proc buffer_tree {net terms fanout span master prefix} {
+    set block [ord::get_db_block]
+    set points {}
+    foreach term $terms {
+        lassign [$term getAvgXY] found x y
+        lappend points [list $x $y $term]
+    }
+    set count 0
+    while {[llength $points] > $fanout} {
+        set next {}
+        foreach group [split_groups $points $fanout $span] {
+            set buffer [odb::dbInst_create $block $master ${prefix}_$count]
+            set child [odb::dbNet_create $block ${prefix}_$count]
+            set x 0
+            set y 0
+            foreach point $group {
+                lassign $point px py term
+                incr x $px
+                incr y $py
+                $term disconnect
+                $term connect $child
+            }
+            set x [expr {$x / [llength $group]}]
+            set y [expr {$y / [llength $group]}]
+            [$buffer findITerm Y] connect $child
+            [$buffer findITerm A] connect $net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend next [list $x $y [$buffer findITerm A]]
+            incr count
+        }
+        set points $next
+        set span [expr {$span * 2}]
+    }
+    return $count
+}
+
+set enable_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set enable_buffers 0
+set enable_nets {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        dict lappend enable_nets [[$inst findITerm ENA] getNet] [$inst findITerm ENA]
+    }
+}
+set index 0
+dict for {net terms} $enable_nets {
+    if {[llength $terms] > 8} {
+        incr enable_buffers [buffer_tree $net $terms 8 [ord::microns_to_dbu 30.0] $enable_master gate_enable_$index]
+    }
+    incr index
+}
+puts "enable tree buffers: $enable_buffers"
+detailed_placement
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+
+# The tree is built on the clock port's net alone, so the gates are its
+# leaves and get no subtree of their own, and gates and free registers are
+# balanced as sinks of one tree (no separate branch for cells with insertion
+# delay). Registers behind a gate are then later by the gate's delay. The
+# tree carries no non-default rule, since repair_timing after it can stop
 # with ODB-0445 on rule nets.
 clock_tree_synthesis \
+    -clk_nets [$clock_net getName] \
     -buf_list BUFx12f_ASAP7_75t_R \
     -root_buf BUFx12f_ASAP7_75t_R \
     -sink_clustering_enable \
+    -no_insertion_delay \
     -repair_clock_nets \
     -apply_ndr none
 
@@ -180,20 +319,6 @@ estimate_parasitics -placement
 # pin leaves the location tree, where it shares a buffer with sixteen flops,
 # for a buffer of its own fed straight from the port. The tree's buffers are
 # then sized for the SE pins' setup against the propagated clock.
-proc split_groups {points fanout} {
-    if {[llength $points] <= $fanout} {
-        return [list $points]
-    }
-    set xs [lmap point $points { lindex $point 0 }]
-    set ys [lmap point $points { lindex $point 1 }]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $points]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat \
-        [split_groups [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
-        [split_groups [lrange $sorted $half end] $fanout]]
-}
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 set gate_pins {}

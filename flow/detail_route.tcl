@@ -3,9 +3,6 @@ if {[info exists ::env(BUILD_DIR)]} {
     set out $::env(BUILD_DIR)
 }
 
-# detailed_route has no thread option of its own
-set_thread_count 8
-
 read_db $out/10_grt.odb
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 

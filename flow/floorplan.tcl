@@ -18,7 +18,7 @@ tapcell \
     -tapcell_master TAPCELL_ASAP7_75t_R \
     -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $macro_row_halo \
-    -halo_width_y $macro_row_halo
+    -halo_width_y $macro_row_halo_y
 
 report_design_area
 save_stage 2_floorplan

@@ -1,5 +1,4 @@
 source flow/common.tcl
-set_thread_count 8
 if {[info exists ::env(BUILD_DIR)]} {
     set out $::env(BUILD_DIR)
 }

@@ -5,6 +5,10 @@ load_stage 6_stitch
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
 
+# a buffer at every port, so that no register drives or loads the next
+# level's wire directly
+buffer_ports -inputs -outputs
+
 # electrical repair, then setup
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20

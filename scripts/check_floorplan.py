@@ -11,7 +11,6 @@ import odb
 LEVEL = "pucch_engine"
 UTILIZATION = (0.53, 0.55)
 ASPECT_LIMIT = 1.1
-CHANNEL_UM = 12.0
 PIN_LAYERS = {"M1", "M3", "M5"}
 MACROS = {
     "fakeram_256x128": ("MY", 2),
@@ -93,12 +92,12 @@ def check_macros(block, dbu):
     grid = sorted((box_um(inst.getBBox(), dbu) for inst in found["fakeram_256x128"]))
     corr = sorted((box_um(inst.getBBox(), dbu) for inst in found["fakeram7_64x256"]))
     metric = sorted((box_um(inst.getBBox(), dbu) for inst in found["fakeregfile_128x64"]))
-    if abs(grid[0][0] - core[0]) > 0.01:
+    if any(abs(box[0] - core[0]) > 0.01 for box in grid):
         fail("the grid buffers do not stand on the west edge")
-    if grid[1][0] - grid[0][2] < CHANNEL_UM - 0.01:
-        fail(f"the grid buffers' channel is {grid[1][0] - grid[0][2]:.2f} um")
-    if corr[0][0] != corr[1][0] or corr[0][0] < grid[1][2]:
-        fail("the corr buffers are not stacked east of the grid buffers")
+    if overlaps(grid[0], grid[1]):
+        fail("the grid buffers overlap")
+    if corr[0][0] != corr[1][0] or corr[0][0] < max(box[2] for box in grid):
+        fail("the corr buffers do not stand in one column east of the grid buffers")
     if any(abs(box[2] - core[2]) > 0.01 for box in metric):
         fail("the metric RAMs do not stand on the east edge")
     if min(box[0] for box in metric) < corr[0][2]:
@@ -109,11 +108,11 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def check_keepouts(block, dbu, halo, legalized):
+def check_keepouts(block, dbu, halo, halo_y, legalized):
     zones = []
     for inst in macros_of(block):
         x0, y0, x1, y1 = box_um(inst.getBBox(), dbu)
-        zones.append((inst.getName(), (x0 - halo, y0 - halo, x1 + halo, y1 + halo)))
+        zones.append((inst.getName(), (x0 - halo, y0 - halo_y, x1 + halo, y1 + halo_y)))
     for row in block.getRows():
         box = box_um(row.getBBox(), dbu)
         for name, zone in zones:
@@ -290,7 +289,7 @@ def main():
 
     block, dbu = load(placed)
     check_macros(block, dbu)
-    check_keepouts(block, dbu, float(level["macro_row_halo"][0]), legalized)
+    check_keepouts(block, dbu, float(level["macro_row_halo"][0]), float(level["macro_row_halo_y"][0]), legalized)
     check_pins(block, dbu, top_layer, top_supply_layer)
     check_layers(block, dbu, top_layer, top_supply_layer)
     check_chains(block, sum(int(count) for count in level["scan_chains"][1::2]))

@@ -155,6 +155,7 @@ def main():
     parser.add_argument("--modes", default="func shift")
     parser.add_argument("--corners", default="slow typical fast")
     parser.add_argument("--output")
+    parser.add_argument("--insertion", help="file for the func mode's insertion delay, one corner a line")
     arguments = parser.parse_args()
 
     rows = []
@@ -183,6 +184,11 @@ def main():
     if arguments.output:
         with open(arguments.output, "w") as report:
             report.write(text)
+    if arguments.insertion:
+        with open(arguments.insertion, "w") as insertion:
+            for row in rows:
+                if row["mode"] == "func":
+                    insertion.write(f"{row['corner']} {row['insertion']:.1f}\n")
 
     return 0
 

@@ -1,8 +1,11 @@
-include = "signoff/pucch_engine.limits.toml"
+# the power feed points are generated from the top grid (make power-sources)
+include = ["signoff/pucch_engine.limits.toml", "signoff/pucch_engine_power.toml"]
 design = "designs/pucch_engine.json"
 
 [files]
 synth = "build/pucch_engine/synth.v"
+odb = "build/pucch_engine/final.odb"
+gds = "build/pucch_engine/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,8 +1,14 @@
-include = "signoff/pucch_top.limits.toml"
+# the power feed points are generated from the top grid (make power-sources)
+include = ["signoff/pucch_top.limits.toml", "signoff/pucch_top_power.toml"]
 design = "designs/pucch_top.json"
+
+[vars]
+engine_view = "pucch_engine"
 
 [files]
 synth = "build/pucch_top/synth.v"
+odb = "build/pucch_top/final.odb"
+gds = "build/pucch_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -31,10 +37,13 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# The engine's placed views serve the early run of the top's placement; the
+# full run takes the routed engine's (-D engine_view=pucch_engine_final).
 [[macro]]
 name = "pucch_engine"
-lef = "build/pucch_engine/pucch_engine.lef"
-lib = { slow = "build/pucch_engine/pucch_engine_slow.lib", typical = "build/pucch_engine/pucch_engine_typical.lib", fast = "build/pucch_engine/pucch_engine_fast.lib" }
+lef = "build/pucch_engine/$engine_view.lef"
+gds = "build/pucch_engine/final.gds"
+lib = { slow = "build/pucch_engine/${engine_view}_slow.lib", typical = "build/pucch_engine/${engine_view}_typical.lib", fast = "build/pucch_engine/${engine_view}_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

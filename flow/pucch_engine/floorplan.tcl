@@ -51,30 +51,42 @@ set east [expr {$side - $margin}]
 set north [expr {$side - $margin}]
 set middle [expr {$side / 2}]
 
-# grid buffers on the west edge, mirrored so that their pins face east, with
-# an escape channel for the pins of the outer one
-# place_macro moves a macro onto the pin tracks, so the top is kept one row
-# inside the core.
-set channel 12.0
-set x $west
-foreach name [macros_of fakeram_256x128] {
-    place_macro -macro_name $name -location [list $x [expr {$north - 84.0 - 0.27}]] -orientation MY
-    set x [expr {$x + 16.72 + $channel}]
-}
-set grid_east [expr {$x - $channel}]
+# grid buffers stacked on the west edge, mirrored so that their pins face
+# east into open rows
+# Side by side, the outer buffer's pins had to leave through the channel
+# between them on M5 alone, and global routing overflowed there. With one
+# of them set into the south half, it walled off the rows west of it. The
+# few rows between the stacked buffers carry the rails that join the M5
+# straps over them to the rest of the grid.
+set south $margin
+set grid_buffers [macros_of fakeram_256x128]
+place_macro -macro_name [lindex $grid_buffers 0] -location [list $west [expr {$north - 84.0 - 0.27}]] -orientation MY
+place_macro -macro_name [lindex $grid_buffers 1] -location [list $west $south] -orientation MY
+set grid_east [expr {$west + 16.72}]
+
+# The rows before the grid buffers' pins are kept at half density for the
+# pins' escape routes.
+set escape [odb::dbBlockage_create $block \
+    [ord::microns_to_dbu [expr {$grid_east + $macro_row_halo}]] \
+    [ord::microns_to_dbu $south] \
+    [ord::microns_to_dbu [expr {$grid_east + $macro_row_halo + 6.0}]] \
+    [ord::microns_to_dbu $north]]
+$escape setMaxDensity 50
+$escape setSoft
 
 # The correlator takes the column east of the grid buffers, as wide as its
 # cells need at the placement density.
 set correlator_width [expr {[area_of [unit_cells u_correlator]] / $place_density / $core_side}]
 set corr_x [expr {$grid_east + $correlator_width + 2 * $macro_row_halo}]
 
-# corr buffers stacked at the centre east, pins west towards the correlator
-set gap [expr {2 * $macro_row_halo}]
-set y [expr {$middle + $gap / 2}]
-foreach name [macros_of fakeram7_64x256] {
-    place_macro -macro_name $name -location [list $corr_x $y] -orientation R0
-    set y [expr {$y - 46.8 - $gap}]
-}
+# corr buffers on the north and south edges, pins west towards the
+# correlator
+# Stacked at the centre, they walled off the correlator from the lanes, and
+# the read data overflowed global routing in the rows between them. On the
+# edges they leave the middle open for it.
+set corr_buffers [macros_of fakeram7_64x256]
+place_macro -macro_name [lindex $corr_buffers 0] -location [list $corr_x [expr {$north - 46.8 - 0.27}]] -orientation R0
+place_macro -macro_name [lindex $corr_buffers 1] -location [list $corr_x $south] -orientation R0
 
 # metric RAMs on the east edge beside their lanes, pins west
 set y [expr {$middle + 6.0}]
@@ -84,12 +96,14 @@ foreach name [macros_of fakeregfile_128x64] {
 }
 
 # Room is kept beside the corr buffers' write pins, where the correlator's
-# drain registers sit, for a later change to the drain stage. The blockage is
-# soft, so that legalization may still use it.
-set drain_room [odb::dbBlockage_create $block \
-    [ord::microns_to_dbu [expr {$corr_x - 10.0}]] \
-    [ord::microns_to_dbu [expr {$middle - 46.8}]] \
-    [ord::microns_to_dbu [expr {$corr_x - $macro_row_halo}]] \
-    [ord::microns_to_dbu [expr {$middle + 46.8}]]]
-$drain_room setMaxDensity 50
-$drain_room setSoft
+# drain registers sit, for a later change to the drain stage. The blockages
+# are soft, so that legalization may still use them.
+foreach {bottom top} [list $south [expr {$south + 46.8}] [expr {$north - 46.8}] $north] {
+    set drain_room [odb::dbBlockage_create $block \
+        [ord::microns_to_dbu [expr {$corr_x - 10.0}]] \
+        [ord::microns_to_dbu $bottom] \
+        [ord::microns_to_dbu [expr {$corr_x - $macro_row_halo}]] \
+        [ord::microns_to_dbu $top]]
+    $drain_room setMaxDensity 50
+    $drain_room setSoft
+}

@@ -13,6 +13,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # The SRAMs' own supply pins run across them on M4, so the M5 straps that
-# pass over each macro drop onto them.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {2 2 2 2}
+# pass over each macro drop onto them. The halo leaves the rails above and
+# below each macro in place, since the straps over the grid buffers meet
+# the rest of the grid only in the rows between them.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {2 0 2 0}
 add_pdn_connect -grid sram -layers {M4 M5}

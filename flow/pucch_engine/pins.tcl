@@ -27,8 +27,8 @@ set pitch 0.288
 set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
 set middle [expr {$width / 2}]
 
-# RE port, west end
-south_pins [concat re_valid re_sop [bus re_data 128] re_credit] 2.016 $pitch
+# RE port, west end, clear of the grid buffer in the south-west corner
+south_pins [concat re_valid re_sop [bus re_data 128] re_credit] 20.0 $pitch
 
 # configuration, clock, reset and scan in the middle
 south_pins [concat [bus cfg_dtx_threshold 16] [bus cfg_corr_shift 4]] [expr {$middle - 12.0}] $pitch

@@ -1,5 +1,6 @@
 # floorplan
 set macro_row_halo 2
+set macro_row_halo_y 0.27
 
 # placement
 set place_density 0.62

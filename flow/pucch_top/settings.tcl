@@ -2,6 +2,7 @@
 # Rows exist only in the spine and keep their own distance to the engines,
 # so tapcell must not cut them again.
 set macro_row_halo 0
+set macro_row_halo_y 0
 
 # The pins are placed on tracks that the grid leaves clear, so they go in
 # after pdngen.
