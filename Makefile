@@ -22,7 +22,8 @@ TOOLS := $(shell $(YOSYS) -V; openroad -version)
 
 .DELETE_ON_ERROR:
 .PHONY: all engine top synth-top ci-engine early-engine early-top check-floorplan check-top-floorplan \
-    pictures ci ci-model ci-signoff-engine ci-signoff-top ci-vt-mix flat-timing power-sources FORCE
+    pictures ci ci-model ci-signoff-engine ci-signoff-top ci-vt-mix flat-timing power-sources signoff signoff-engine signoff-top \
+    scan-shift-final pass-bus-final FORCE
 
 all: engine top
 
@@ -235,6 +236,29 @@ ir-split:
 power-sources: build/pucch_top/3_pdn.odb scripts/power_sources.py
 	python3 scripts/power_sources.py build/pucch_top/pucch_engine.feeds signoff/pucch_engine_power.toml
 	python3 scripts/power_sources.py build/pucch_top/pucch_top.bumps signoff/pucch_top_power.toml
+
+# Full sign-off: both levels to GDS, the command at each level (the engine
+# first, since the top's levels check reads its run), then the project's own
+# checks on the routed netlists. Each step runs even if one before it fails,
+# and the target fails if any did.
+signoff_steps := signoff-engine signoff-top scan-shift-final flat-timing reset-check pass-bus-final ir-split
+
+signoff:
+	@status=0; for step in $(signoff_steps); do \
+	    $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; \
+	done; exit $$status
+
+signoff-engine: engine-route
+	signoff run -j $(SIGNOFF_JOBS) signoff/pucch_engine.toml --out build/signoff/pucch_engine
+
+signoff-top: top-route
+	signoff run -j $(SIGNOFF_JOBS) signoff/pucch_top.toml -D engine_view=pucch_engine_final --out build/signoff/pucch_top
+
+scan-shift-final: engine-route top-route
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST_STAGE=final
+
+pass-bus-final: top-route
+	$(MAKE) --no-print-directory pass-bus-check PASS_BUS_NETLIST=build/pucch_top/final.v
 
 # layout pictures, from the DEF of detailed placement
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)

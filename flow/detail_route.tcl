@@ -7,7 +7,6 @@ read_db $out/10_grt.odb
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 detailed_route \
-    -top_routing_layer [lindex $signal_layers end] \
     -output_drc $out/route_drc.rpt \
     -output_maze $out/route_maze.log \
     -drc_report_iter_step 5 \
