@@ -252,7 +252,7 @@ signoff-engine: engine-route
 	signoff run -j $(SIGNOFF_JOBS) signoff/pucch_engine.toml --out build/signoff/pucch_engine
 
 signoff-top: top-route
-	signoff run -j $(SIGNOFF_JOBS) signoff/pucch_top.toml -D engine_view=pucch_engine_final --out build/signoff/pucch_top
+	signoff run -j $(SIGNOFF_JOBS) signoff/pucch_top.toml -D engine_view=final_views/pucch_engine --out build/signoff/pucch_top
 
 scan-shift-final: engine-route top-route
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST_STAGE=final
@@ -269,6 +269,11 @@ kit_lefs := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 runs/pictures/%_placed.png: build/%/8_dpl.odb scripts/layout_picture.py
 	@mkdir -p runs/pictures
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py --def build/$*/8_dpl.def --width 800 --output $@ \
+	    $(kit_lefs) $(filter %.lef,$($*_VIEWS))
+
+runs/pictures/%_routed.png: build/%/final.odb scripts/layout_picture.py
+	@mkdir -p runs/pictures
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py --def build/$*/final.def --width 800 --output $@ \
 	    $(kit_lefs) $(filter %.lef,$($*_VIEWS))
 
 pictures: runs/pictures/pucch_engine_placed.png runs/pictures/pucch_top_placed.png

@@ -5,10 +5,13 @@ source flow/common.tcl
 # final database carry the engine's own tree and extracted wires.
 set view $::env(VIEW)
 set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "8_dpl"}]
-set name [expr {$stage eq "final" ? "${level}_final" : $level}]
+# The routed views go to a folder of their own, since KLayout reads every
+# LEF beside the DEF that it streams.
+set views [expr {$stage eq "final" ? "$out/final_views" : $out}]
+file mkdir $views
 if {$view eq "lef"} {
     read_db $out/$stage.odb
-    write_abstract_lef -bloat_occupied_layers $out/$name.lef
+    write_abstract_lef -bloat_occupied_layers $views/$level.lef
 } else {
     read_timing $view
     read_db $out/$stage.odb
@@ -23,5 +26,5 @@ if {$view eq "lef"} {
         source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
         estimate_parasitics -placement
     }
-    write_timing_model -library_name ${name}_$view $out/${name}_$view.lib
+    write_timing_model -library_name ${level}_$view $views/${level}_$view.lib
 }

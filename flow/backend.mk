@@ -30,18 +30,18 @@ build/pucch_engine/clock_report.txt build/pucch_engine/insertion.txt &: build/pu
 	    --insertion build/pucch_engine/insertion.txt
 
 # views of the routed engine for the top's back end, one session a corner
-build/pucch_engine/pucch_engine_final.lef: build/pucch_engine/final.odb build/pucch_engine/hash/abstract
+build/pucch_engine/final_views/pucch_engine.lef: build/pucch_engine/final.odb build/pucch_engine/hash/abstract
 	@rm -f $@
 	$(call run_stage,pucch_engine,abstract_final_lef,env $(call stage_env,pucch_engine) VIEW=lef VIEW_STAGE=final \
 	    $(OPENROAD) flow/abstract.tcl)
 
-build/pucch_engine/pucch_engine_final_%.lib: build/pucch_engine/final.odb build/pucch_engine/hash/abstract
+build/pucch_engine/final_views/pucch_engine_%.lib: build/pucch_engine/final.odb build/pucch_engine/hash/abstract
 	@rm -f $@
 	$(call run_stage,pucch_engine,abstract_final_$*,env $(call stage_env,pucch_engine) VIEW=$* VIEW_STAGE=final \
 	    $(OPENROAD) flow/abstract.tcl)
 
-engine_final_views := build/pucch_engine/pucch_engine_final.lef \
-    $(foreach corner,slow typical fast,build/pucch_engine/pucch_engine_final_$(corner).lib) \
+engine_final_views := build/pucch_engine/final_views/pucch_engine.lef \
+    $(foreach corner,slow typical fast,build/pucch_engine/final_views/pucch_engine_$(corner).lib) \
     build/pucch_engine/insertion.txt
 
 .PHONY: engine-route

@@ -19,9 +19,9 @@ source $kit/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
 
-# The platform's clock wire RC (51 ohm/um) is far above the M5 that the
-# clock is routed on, and the tree builder sizes its buffers by it.
-set_wire_rc -clock -layer M5
+# The platform's clock wire RC (51 ohm/um) is far above the M4 and M5 that
+# the clock is mostly routed on, and the tree builder sizes its buffers by it.
+set_wire_rc -clock -layer M4
 
 # SRAM clock pins leave the net until the register tree is built
 set block [ord::get_db_block]
@@ -244,15 +244,19 @@ proc term_distance {first second} {
 }
 
 # SRAM branch
-# Each SRAM gets a buffer at its clock pins, fed from the register tree at
-# the point that brings its clock 30 ps ahead of the registers' mean. That
+# Each SRAM gets a buffer of its own, fed from the register tree at the
+# point that brings its clock 30 ps ahead of the registers' mean. That
 # covers the macros' input hold without buffers at their crowded pin edges.
+# The buffer stands at the driver of the net it taps and drives the wire to
+# the SRAM itself: placed at the SRAM, its wire loaded an upper net of the
+# tree and clocked every register below that net up to 280 ps late once
+# routed.
 set lead 30.0
 set register_mean [mean_register_arrival]
 set target [expr {$register_mean - $lead}]
 puts [format "register mean %.1f ps, sram target %.1f ps" $register_mean $target]
 set candidates [lrange [tree_nets $clock_net] 1 end]
-set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set index 0
 dict for {name terms} $sram_pins {
     set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
@@ -279,7 +283,7 @@ dict for {name terms} $sram_pins {
                 continue
             }
             set driver [net_driver $candidate]
-            set base [expr {[term_arrival $driver] + 0.4 * [term_distance $driver $input]}]
+            set base [expr {[term_arrival $driver] + 0.4 * [term_distance $driver [lindex $terms 0]]}]
             set miss [expr {abs($base + $offset - $target)}]
             if {![llength $choice] || $miss < [lindex $choice 0]} {
                 set choice [list $miss $candidate $base]
@@ -287,6 +291,8 @@ dict for {name terms} $sram_pins {
         }
         lassign $choice miss candidate base
         lappend tried $candidate
+        lassign [[net_driver $candidate] getAvgXY] found x y
+        $buffer setLocation $x $y
         $input connect $candidate
         estimate_parasitics -placement
         set arrival [term_arrival [lindex $terms 0]]
@@ -300,6 +306,8 @@ dict for {name terms} $sram_pins {
         set offset [expr {$arrival - $base}]
     }
     lassign $best candidate arrival
+    lassign [[net_driver $candidate] getAvgXY] found x y
+    $buffer setLocation $x $y
     $input connect $candidate
     puts [format "%s: from %s at %.1f ps" $name [$candidate getName] $arrival]
     incr index

@@ -14,10 +14,25 @@ foreach corner {slow fast} {
 }
 read_db $out/11_route.odb
 
-# fill every row
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# fill every row, with fillers of each threshold flavour in use
+filler_placement [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 global_connect
 check_placement -verbose
+
+# A net that shares its name with an instance cannot be read back by Yosys
+# or Verilator, so such nets get a suffix.
+set instance_names {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[dict exists $instance_names [$net getName]]} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "nets renamed apart from instances: $renamed"
 
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.

@@ -25,7 +25,23 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 pin_access
 global_route -congestion_report_file $out/congestion.rpt -verbose
 
+# setup repair on the routed wires' parasitics, which see detours that
+# placement estimates miss
+# Hold is repaired after the tree and on the routed database: with the
+# router's incremental updates, hold repair of some 900 endpoints made no
+# progress in eight minutes here.
 estimate_parasitics -global_routing
+puts "before repair"
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0 -repair_tns 0
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+puts "after repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -71,6 +71,27 @@ is an estimate. The commit is the one whose files reproduce the run.
      - n/a
      - n/a
      - n/a
+   * - :doc:`engine_route`
+     - see record
+     - routed, extracted, GDS
+     - -195.8
+     - -83,638
+     - -66.2
+     - 0
+     - 0 router markers
+     - 11,016
+     - 86,091
+   * - :doc:`rtl_freeze`
+     - fdbfc44
+     - RTL freeze
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
-Hold is before the clock tree and before any hold repair. Overflow and DRC
-are not run before global and detailed routing.
+In the placement rows, hold is before the clock tree and before any hold
+repair, and overflow and DRC are not run. The routed row is on extracted
+parasitics; its cell area leaves out the six SRAMs (6,483 um2).

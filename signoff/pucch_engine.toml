@@ -40,6 +40,14 @@ model = ["rtl/macros/fakeram7_64x256.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+# The engine leaves the report's engine field to the top's report stage,
+# which writes each engine's number into it, and bits 63:62 are reserved and
+# read as 0.
+[[allow]]
+what = "constant_output"
+names = ["rpt_data[16]", "rpt_data[17]", "rpt_data[18]", "rpt_data[62]", "rpt_data[63]"]
+reason = "engine field filled in by the top's report stage; bits 63:62 reserved as 0"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -38,7 +38,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 # The engine's placed views serve the early run of the top's placement; the
-# full run takes the routed engine's (-D engine_view=pucch_engine_final).
+# full run takes the routed engine's (-D engine_view=final_views/pucch_engine).
 [[macro]]
 name = "pucch_engine"
 lef = "build/pucch_engine/$engine_view.lef"

@@ -79,14 +79,18 @@ $escape setSoft
 set correlator_width [expr {[area_of [unit_cells u_correlator]] / $place_density / $core_side}]
 set corr_x [expr {$grid_east + $correlator_width + 2 * $macro_row_halo}]
 
-# corr buffers on the north and south edges, pins west towards the
-# correlator
+# corr buffers at the north edge and just above the south band, pins west
+# towards the correlator
 # Stacked at the centre, they walled off the correlator from the lanes, and
-# the read data overflowed global routing in the rows between them. On the
-# edges they leave the middle open for it.
+# the read data overflowed global routing in the rows between them. Apart,
+# they leave the middle open for it. The south one stands clear of the
+# band along the south edge, where the decision unit and the port
+# registers run east-west: flush with the edge, it sent their wires 100 um
+# round it.
+set south_band 12.0
 set corr_buffers [macros_of fakeram7_64x256]
 place_macro -macro_name [lindex $corr_buffers 0] -location [list $corr_x [expr {$north - 46.8 - 0.27}]] -orientation R0
-place_macro -macro_name [lindex $corr_buffers 1] -location [list $corr_x $south] -orientation R0
+place_macro -macro_name [lindex $corr_buffers 1] -location [list $corr_x [expr {$south + $south_band}]] -orientation R0
 
 # metric RAMs on the east edge beside their lanes, pins west
 set y [expr {$middle + 6.0}]
@@ -98,7 +102,7 @@ foreach name [macros_of fakeregfile_128x64] {
 # Room is kept beside the corr buffers' write pins, where the correlator's
 # drain registers sit, for a later change to the drain stage. The blockages
 # are soft, so that legalization may still use them.
-foreach {bottom top} [list $south [expr {$south + 46.8}] [expr {$north - 46.8}] $north] {
+foreach {bottom top} [list [expr {$south + $south_band}] [expr {$south + $south_band + 46.8}] [expr {$north - 46.8}] $north] {
     set drain_room [odb::dbBlockage_create $block \
         [ord::microns_to_dbu [expr {$corr_x - 10.0}]] \
         [ord::microns_to_dbu $bottom] \

@@ -12,38 +12,40 @@ the ACK/NACK hypotheses, and decides at the descriptor's initial shift.
 
 The placed top, 751.68 x 375.84 um: eight engines in two rows, the top's
 cells in the spine between them, pins on the west, east and south edges
-(run `runs/top_placement.rst`).
+(run `runs/top_placement.rst`). The routed engine, 172.8 um square, is in
+`runs/pictures/pucch_engine_routed.png` (run `runs/engine_route.rst`).
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/` (their commits are listed
-there); bench figures from `signoff run --only design,bench` at commit
-78fb354. Slack is at the slow corner with placement parasitics and ideal
-clocks, so it is an estimate, and every figure through an SRAM rests on the
-macros' typical-only views.
+Figures come from the runs recorded in `runs/`, whose table names each
+run's commit. Bench figures are from `signoff run --only design,bench` at
+commit fdbfc44. Placement slack is at the slow corner with placement
+parasitics and ideal clocks, so it is an estimate. Routed figures are on
+extracted parasitics. Every figure through an SRAM rests on the macros'
+typical-only views.
 
 | Target | Specification | Measured | Where |
 | --- | --- | --- | --- |
-| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | engine placed WNS +3.1 ps; top placed WNS +9.5 ps | `runs/engine_placement.rst`, `runs/top_placement.rst` |
+| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | engine routed WNS -195.8 ps (not met); top placed WNS +9.5 ps | `runs/engine_route.rst`, `runs/top_placement.rst` |
 | register clock | 614.4 MHz, `clk` divided by two, synchronous | constrained as a generated clock; timed at top placement | `constraints/` |
-| scan shift | 200 MHz | shift-mode SDC at 5 ns at both levels; not timed on a layout | `constraints/` |
+| scan shift | 200 MHz | shift-mode SDC at 5 ns at both levels; chains flushed in simulation on the placed netlists | `constraints/`, `make scan-shift` |
 | uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
-| hold at SS and FF | met | not met yet: -114.6 ps after the engine's clock tree, before repair | `runs/engine_cts_route_trial.rst` |
+| hold at SS and FF | met | not met: engine routed hold -66.2 ps | `runs/engine_route.rst` |
 | detections per slot | 3,072 at least | 3,201 | bench `workload` |
 | PRB interval | 1,600 cycles at most | 1,537 | bench `workload` |
 | report latency | 2,560 cycles at most | 1,985 | bench `workload` |
-| passing bus | exactly three cycles | checked in every cycle of every bench run | bench |
-| SLVT share | 28% of cells at most | engine 26.4% placed (29.1% synthesized) | `runs/engine_placement.rst` |
+| passing bus | exactly three cycles | checked in every cycle of every bench run; three registers on every bit of the placed top (`make pass-bus-check`) | bench, `scripts/pass_bus_check.py` |
+| SLVT share | 28% of cells at most | engine 27.3% routed | `runs/engine_route.rst` |
 | top outline | 2:1, long side east-west | 751.68 x 375.84 um, 2.000 | `runs/top_placement.rst` |
 | channels | 12 um at most | 11.52 um | `runs/top_placement.rst` |
-| engine utilization | 54% at the start | 53.6% at floorplan, 57% placed | `runs/engine_placement.rst` |
-| layers | engine M1-M5, top M1-M7, M8-M9 power | set in the flow; not routed | `flow/` |
-| static IR drop | 3% per rail (0.6% engine, 2.4% top) | not run | |
-| engine size | about 26,000 cells (bar 78,000) | 76,421 synthesized | `runs/engine_synthesis.rst` |
+| engine utilization | 54% at the start | 53.6% at floorplan, 60% routed | `runs/engine_route.rst` |
+| layers | engine M1-M5, top M1-M7, M8-M9 power | engine routed on M2-M5; top not routed | `runs/engine_route.rst` |
+| clock-pin slew | 60 ps at typical | engine registers 34.5 ps routed; engine skew 253.5 ps at typical | `runs/engine_route.rst` |
+| static IR drop | 3% per rail (0.6% engine, 2.4% top) | see the engine's sign-off run; top not run | `signoff/pending` |
+| engine size | about 26,000 cells (bar 78,000) | 76,421 synthesized, 86,091 routed | `runs/engine_synthesis.rst`, `runs/engine_route.rst` |
 | top size | about 14,000 cells (bar 42,000) | 12,087 synthesized | `runs/top_placement.rst` |
 | saturation ECO | at most 3% of engine cells | not started | |
 | sign-off | SIGNOFF PASS at both levels and flat | not signed off | `signoff/pending` |
-
 
 ## Status
 
@@ -51,30 +53,31 @@ The design is **not signed off**. What is closed:
 
 * specification, interface, integration notes and review table (`doc/`);
 * the bit-accurate reference model and its generated cases;
-* RTL of both levels, frozen only by the bench: all twelve bench runs
-  pass at both levels, coverage is 100% of lines and 99.7% of branches, and
-  the mutation runs at both levels meet their bars, with every survivor
-  answered by a better test or shown equivalent (`runs/bench_and_mutants.rst`);
+* RTL of both levels, frozen at commit fdbfc44 (`runs/rtl_freeze.rst`):
+  all bench runs pass at both levels, coverage is 97.8% of lines and
+  98.4% of branches in the engine and 98.4% and 98.8% in the top with no
+  exclusion, and the mutation runs meet their bars, with every survivor
+  answered or shown equivalent (`runs/bench_and_mutants.rst`);
 * constraints by mode and level, which pass `signoff run --early` at both
   levels;
-* the engine through detailed placement with scan (four chains) at WNS
-  +3.1 ps, and the top through detailed placement with its five chains at
-  WNS +9.5 ps.
+* the top through detailed placement at WNS +9.5 ps with its five chains;
+* the engine through clock tree, global and detailed routing (no overflow,
+  no router marker), fill, extraction, GDS and its views for the top;
+* the project's own checks: scan shift simulation (both levels, placed
+  netlists), four-state reset check in Icarus, passing-bus register count,
+  IR split and flat timing, each seen to fail once on a broken input.
 
-What is open, each with its cause in `signoff/pending`:
+What is open, each with its figure in `signoff/pending`:
 
-* clock trees, routing, GDS and the full sign-off runs of both levels. An
-  engine trial overflowed global routing in the channel between the grid
-  buffers and missed clock slew and skew in its gated branches
-  (`runs/engine_cts_route_trial.rst`);
+* the engine's routed timing: setup -195.8 ps and hold -66.2 ps at the
+  slow corner, from a clock tree whose last-level nets the router laid
+  over 100 um on M2 to M5 (253.5 ps of skew at typical) and from detours
+  in the correlator (`runs/engine_route.rst`);
+* the top's clock tree, routing and GDS, and the full sign-off run of the
+  top; flat timing and the scan shift simulation of the routed netlists;
 * the engine is about three times the planned size, so its outline is
   172.8 um square rather than 140 um, and the top 751.68 x 375.84 um
   rather than 620 x 310 um;
-* gate-level simulation and flat timing of the final netlists wait for
-  routing. On the placed netlists without parasitics, flat timing misses
-  hold by 10.3 ps at SS and 11.3 ps at FF, from `scan_in` into four
-  engines. The scan shift simulation, the four-state reset check and the
-  IR split have no committed script or result yet;
 * the saturation ECO has not started.
 
 `signoff` is the sign-off command that this project needs and does not
@@ -97,7 +100,10 @@ build folder took 22 minutes on this machine with four threads.
 | `make ci` | the checks above |
 | `make engine` | engine through placement and its views, in `build/pucch_engine/` |
 | `make top` | top through placement, in `build/pucch_top/` |
-| `make engine-route` | engine clock tree, routing, GDS (not yet through) |
+| `make engine-route` | engine clock tree, routing, fill, extraction, GDS, clock reports and the views for the top |
+| `make signoff` | both levels to GDS, `signoff run` at each level, then the project's own checks on the routed netlists |
+| `make reset-check`, `make pass-bus-check`, `make ir-split` | four-state reset check, passing-bus register count, IR split between the levels |
+| `make power-sources` | regenerates the sign-off feed points in `signoff/*_power.toml` from the top's grid |
 | `make flat-timing` | flat timing of the top with every engine from its own netlist and SPEF, in `build/flat_timing/` (waits for the routed levels) |
 | `make pictures` | the placement pictures in `runs/pictures/` |
 | `make scan-shift` | scan shift simulation of both levels' placed netlists (`SCAN_NETLIST_STAGE=final` for routed ones) |
