@@ -124,7 +124,7 @@ proc buffer_tree {net terms fanout span master prefix} {
         set next {}
         foreach group [split_groups $points $fanout $span] {
             set buffer [odb::dbInst_create $block $master ${prefix}_$count]
-            set child [odb::dbNet_create $block ${prefix}_$count]
+            set child [odb::dbNet_create $block ${prefix}_net_$count]
             set x 0
             set y 0
             foreach point $group {
@@ -323,39 +323,19 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 # scan enable after the tree
-# Every clock gate is clocked about 200 ps ahead of the registers, so its SE
-# pin leaves the location tree, where it shares a buffer with sixteen flops,
-# for a buffer of its own fed straight from the port. The tree's buffers are
-# then sized for the SE pins' setup against the propagated clock.
-
+# The SE pins of the clock gates and their clones leave the scan enable tree
+# of the flops for a buffer tree of their own from the port, built by
+# location. The tree's buffers are then sized for the SE pins' setup
+# against the propagated clock.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set gate_pins {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
-        lassign [$inst getLocation] x y
-        lappend gate_pins [list $x $y [$inst findITerm SE]]
+        lappend gate_pins [$inst findITerm SE]
     }
 }
 set strong_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-set index 0
-foreach group [split_groups $gate_pins 8] {
-    set buffer [odb::dbInst_create $block $strong_buffer scan_en_gate_$index]
-    set net [odb::dbNet_create $block scan_en_gate_$index]
-    set x 0
-    set y 0
-    foreach point $group {
-        lassign $point px py term
-        incr x $px
-        incr y $py
-        $term disconnect
-        $term connect $net
-    }
-    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm Y] connect $net
-    [$buffer findITerm A] connect $scan_enable
-    incr index
-}
+set index [buffer_tree $scan_enable $gate_pins 8 [ord::microns_to_dbu 30.0] $strong_buffer scan_en_gate]
 puts "clock gate enables: [llength $gate_pins] pins on $index buffers"
 
 set pending [list $scan_enable]

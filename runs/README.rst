@@ -72,7 +72,7 @@ is an estimate. The commit is the one whose files reproduce the run.
      - n/a
      - n/a
    * - :doc:`engine_route`
-     - see record
+     - 23bd526
      - routed, extracted, GDS
      - -195.8
      - -83,638

@@ -3,8 +3,8 @@ Engine floorplan, clock tree and routing
 
 The trial of :doc:`engine_cts_route_trial` overflowed global routing and
 missed clock slew. This run changed the engine floorplan and the clock
-tree stage, and took the engine through global and detailed routing. The
-figures below are at the slow corner with placement parasitics unless a
+tree stage, and took the engine through global and detailed routing.
+Commit 23bd526 reproduces the final run. The figures below are at the slow corner with placement parasitics unless a
 row says otherwise; every path through an SRAM rests on the macros'
 typical-only views.
 
@@ -269,4 +269,8 @@ Next
 * the correlator's placement density, whose detours hold most of the
   setup miss;
 * the remaining setup and hold misses by repair on the routed database,
-  as a scripted stage.
+  as a scripted stage;
+* the clock gates' scan enable buffers, which the tree stage hung straight
+  on ``scan_en`` (504 fF on the port in shift, 4.8 ns of slew at the
+  buffers): the stage now builds them as a tree by location, checked on
+  the placed engine (857 SE pins on 166 buffers) but not yet routed.
