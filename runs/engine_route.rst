@@ -260,6 +260,43 @@ took them on M2 and M3 as well as M4 and M5:
 
    clknet_5_5__leaf_clk   hpwl 107.9 um   13 pins   guides M4 100 M5 60 M2 25 M3 3 um   36.9 fF   5,294 ohm
 
+Sign-off run
+------------
+
+``signoff run signoff/pucch_engine.toml`` on the routed engine (commit
+23bd526, 33 minutes on six cores) passed equivalence with the synthesized
+netlist, the comparison with the RTL (191 of 24,101 points rest on random
+runs), gate-level simulation of every bench run, crossings, placement,
+macros, grid, routing, antennas, power (61.7 mW), DRC, LVS, corners,
+parasitics, the constraint checks, coverage and mutants. Against the
+engine's figures it still misses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Figure
+   * - slack
+     - setup -195.8 ps at SS (1,658 of 16,849 endpoints); hold -25.0 ps at
+       SS, -44.1 ps at TT and -66.2 ps at FF (524 endpoints, most at the
+       corr buffers' data inputs)
+   * - clocks
+     - port-register skew 54.7 ps at SS and 43.8 ps at TT, against 40.7 ps;
+       clock-pin slew passes
+   * - electrical
+     - 230 pins over their slew limit at SS, worst 4.84 ns at the clock
+       gates' scan enable buffers; ``scan_en`` loaded with 504 fF in shift
+   * - ir
+     - VSS drops 0.79% (5.54 mV) at the 1,008 feed points under the top's
+       grid, against the engine's 0.6%; VDD is within it
+   * - structure
+     - five report bits that the engine leaves constant, now listed under
+       ``[[allow]]`` with their reason (not rerun)
+
+The record check fails because the routed figures are not yet recorded in
+``runs/signoff.csv``; they will move with the next engine run.
+
 Next
 ----
 

@@ -41,7 +41,7 @@ typical-only views.
 | engine utilization | 54% at the start | 53.6% at floorplan, 60% routed | `runs/engine_route.rst` |
 | layers | engine M1-M5, top M1-M7, M8-M9 power | engine routed on M2-M5; top not routed | `runs/engine_route.rst` |
 | clock-pin slew | 60 ps at typical | engine registers 34.5 ps routed; engine skew 253.5 ps at typical | `runs/engine_route.rst` |
-| static IR drop | 3% per rail (0.6% engine, 2.4% top) | see the engine's sign-off run; top not run | `signoff/pending` |
+| static IR drop | 3% per rail (0.6% engine, 2.4% top) | engine VSS 0.79%, VDD within 0.6%; top not run | `runs/engine_route.rst` |
 | engine size | about 26,000 cells (bar 78,000) | 76,421 synthesized, 86,091 routed | `runs/engine_synthesis.rst`, `runs/engine_route.rst` |
 | top size | about 14,000 cells (bar 42,000) | 12,087 synthesized | `runs/top_placement.rst` |
 | saturation ECO | at most 3% of engine cells | not started | |
@@ -101,7 +101,7 @@ build folder took 22 minutes on this machine with four threads.
 | `make engine` | engine through placement and its views, in `build/pucch_engine/` |
 | `make top` | top through placement, in `build/pucch_top/` |
 | `make engine-route` | engine clock tree, routing, fill, extraction, GDS, clock reports and the views for the top |
-| `make signoff` | both levels to GDS, `signoff run` at each level, then the project's own checks on the routed netlists |
+| `make signoff` | both levels to GDS, `signoff run` at each level, then the project's own checks on the routed netlists; the top's back end (`top-route`) is not in the repository yet, so its steps fail |
 | `make reset-check`, `make pass-bus-check`, `make ir-split` | four-state reset check, passing-bus register count, IR split between the levels |
 | `make power-sources` | regenerates the sign-off feed points in `signoff/*_power.toml` from the top's grid |
 | `make flat-timing` | flat timing of the top with every engine from its own netlist and SPEF, in `build/flat_timing/` (waits for the routed levels) |
