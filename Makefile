@@ -84,7 +84,7 @@ endef
 # $(call stage_rules,LEVEL,CHECKPOINT,PREVIOUS)
 define stage_rules
 build/$1/hash/$2: FORCE
-	$$(call stage_hash,$1,$2,flow/$$(script_$2).tcl $$(call common_inputs,$1) \
+	$$(call stage_hash,$1,$2,flow/$$(script_$2).tcl $$(call common_inputs,$1) $$(sources_$2) \
 	    $$(foreach hook,$$(call stage_hooks,$1,$2),flow/$1/$$(hook).tcl))
 
 build/$1/$2.odb: build/$1/$3 build/$1/hash/$2

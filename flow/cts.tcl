@@ -21,6 +21,9 @@ set_dont_use $dont_use_cells
 
 # The platform's clock wire RC (51 ohm/um) is far above the M4 and M5 that
 # the clock is mostly routed on, and the tree builder sizes its buffers by it.
+# No rule widens the trunk, since M2 to M5 allow only rectangles of a few
+# fixed widths (0.024 um, then 0.12 um on M4), and double-width wires left
+# over a hundred markers that the router could not clear.
 set_wire_rc -clock -layer M4
 
 # SRAM clock pins leave the net until the register tree is built
@@ -187,6 +190,17 @@ clock_tree_synthesis \
 
 estimate_parasitics -placement
 
+# leaf balance
+# Gated registers trailed free ones by about 65 ps once routed, the gate's
+# own delay and its longer feed. Each tree buffer's group is brought to a
+# common target by delay buffers ahead of it.
+source flow/clock_balance.tcl
+puts "clock gate feed buffers: [clock_split_mixed $clock_net clock_gate_feed]"
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+puts "clock delay buffers: [clock_balance_leaves $clock_net $delay_master clock_delay]"
+detailed_placement
+estimate_parasitics -placement
+
 # register tree nets, none behind a clock gate or to a dummy load
 proc tree_nets {root} {
     set found [list $root]
@@ -247,10 +261,10 @@ proc term_distance {first second} {
 # Each SRAM gets a buffer of its own, fed from the register tree at the
 # point that brings its clock 30 ps ahead of the registers' mean. That
 # covers the macros' input hold without buffers at their crowded pin edges.
-# The buffer stands at the driver of the net it taps and drives the wire to
-# the SRAM itself: placed at the SRAM, its wire loaded an upper net of the
-# tree and clocked every register below that net up to 280 ps late once
-# routed.
+# The buffer stands at the driver of the net it taps, so that its wire
+# loads no upper net of the tree (placed at the SRAM, it clocked every
+# register below that net up to 280 ps late once routed). A repeater at the
+# SRAM takes the long wire, which alone gave the SRAM 465 ps of slew.
 set lead 30.0
 set register_mean [mean_register_arrival]
 set target [expr {$register_mean - $lead}]
@@ -260,13 +274,20 @@ set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set index 0
 dict for {name terms} $sram_pins {
     set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+    set repeater [odb::dbInst_create $block $buffer_master sram_clock_repeater_$index]
     set net [odb::dbNet_create $block sram_clock_$index]
+    set feed [odb::dbNet_create $block sram_clock_feed_$index]
     $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
+    $feed setSigType CLOCK
+    [$repeater findITerm Y] connect $net
+    [$repeater findITerm A] connect $feed
+    [$buffer findITerm Y] connect $feed
     foreach term $terms {
         $term connect $net
     }
     lassign [[lindex $terms 0] getAvgXY] found x y
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set input [$buffer findITerm A]
@@ -387,4 +408,5 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
 save_stage 9_cts

@@ -8,7 +8,9 @@ proc bus {name width} {
     return $bits
 }
 
-# M3 tracks lie at 0.009 um plus whole pitches of 0.036 um.
+# M3 tracks lie at 0.009 um plus whole pitches of 0.036 um. Pins are one
+# wire wide, since a wire onto a wider pin that is no legal M3 width leaves a
+# notch, and the top's router then finds no planar access.
 proc on_track {x} {
     return [expr {0.009 + 0.036 * round(($x - 0.009) / 0.036)}]
 }
@@ -16,7 +18,7 @@ proc on_track {x} {
 proc south_pins {names from pitch} {
     set x [on_track $from]
     foreach name $names {
-        place_pin -pin_name $name -layer M3 -location [list $x 0] -pin_size {0.036 0.4} \
+        place_pin -pin_name $name -layer M3 -location [list $x 0] -pin_size {0.018 0.4} \
             -force_to_die_boundary
         set x [expr {$x + $pitch}]
     }
