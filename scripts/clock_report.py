@@ -16,11 +16,17 @@ source flow/kit.tcl
 foreach lib [concat [cell_libs $::env(CORNER)] [sram_libs]] {
     read_liberty $lib
 }
+foreach lib $::env(VIEWS) {
+    read_liberty [string map [list CORNER $::env(CORNER)] $lib]
+}
 read_db $::env(DATABASE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 if {$::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
+} elseif {$::env(GLOBAL_ROUTE)} {
+    source $kit/setRC.tcl
+    estimate_parasitics -global_routing
 } else {
     source $kit/setRC.tcl
     set_wire_rc -clock -layer M5
@@ -28,82 +34,84 @@ if {$::env(SPEF) ne ""} {
 }
 sta::worst_slack_cmd max
 
-# every net of the tree below the clock port, gated branches included
-set block [ord::get_db_block]
-set pending [list [[$block findBTerm clk] getNet]]
-set sinks {}
-set tree_cells 0
-while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-            continue
-        }
-        lappend sinks $term
-        set inst [$term getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
-            set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
-            if {[$output getNet] ne "NULL"} {
-                lappend pending [$output getNet]
-                incr tree_cells
-            }
-        }
-    }
-}
-
 proc pin_of {term} {
     return [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
 }
 
-set registers {}
-set macros {}
-set slew_register 0.0
-set slew_tree 0.0
-set slew_tree_pin ""
-set unclocked 0
-foreach term $sinks {
-    set pin [pin_of $term]
-    set slew [get_property $pin slew_max]
-    if {$slew > $slew_tree} {
-        set slew_tree $slew
-        set slew_tree_pin [get_full_name $pin]
-    }
-    set inst [$term getInst]
-    if {[[$inst getMaster] isBlock]} {
-        lappend macros [get_property $pin arrival_max_rise]
-    } elseif {[string match SDF* [[$inst getMaster] getName]]} {
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival < -1e20 || $arrival > 1e20} {
-            incr unclocked
-            continue
+set block [ord::get_db_block]
+foreach port $::env(CLOCK_PORTS) {
+    # every net of the tree below the clock port, gated branches included
+    set pending [list [[$block findBTerm $port] getNet]]
+    set sinks {}
+    set tree_cells 0
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                continue
+            }
+            lappend sinks $term
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+                set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+                if {[$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                    incr tree_cells
+                }
+            }
         }
-        lappend registers $arrival
-        set slew_register [expr {max($slew_register, $slew)}]
     }
+
+    set registers {}
+    set macros {}
+    set slew_register 0.0
+    set slew_tree 0.0
+    set slew_tree_pin ""
+    set unclocked 0
+    foreach term $sinks {
+        set pin [pin_of $term]
+        set slew [get_property $pin slew_max]
+        if {$slew > $slew_tree} {
+            set slew_tree $slew
+            set slew_tree_pin [get_full_name $pin]
+        }
+        set inst [$term getInst]
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [get_property $pin arrival_max_rise]
+        } elseif {[string match SDF* [[$inst getMaster] getName]]} {
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival < -1e20 || $arrival > 1e20} {
+                incr unclocked
+                continue
+            }
+            lappend registers $arrival
+            set slew_register [expr {max($slew_register, $slew)}]
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    puts "result $port registers [llength $registers]"
+    puts "result $port unclocked $unclocked"
+    puts "result $port insertion $mean"
+    puts "result $port earliest [tcl::mathfunc::min {*}$registers]"
+    puts "result $port latest [tcl::mathfunc::max {*}$registers]"
+    if {[llength $macros]} {
+        puts "result $port macro_lead_min [expr {$mean - [tcl::mathfunc::max {*}$macros]}]"
+        puts "result $port macro_lead_max [expr {$mean - [tcl::mathfunc::min {*}$macros]}]"
+    }
+    puts "result $port slew_register $slew_register"
+    puts "result $port slew_tree $slew_tree"
+    puts "result $port tree_cells $tree_cells"
+    puts "pin $port slew_tree $slew_tree_pin"
 }
-set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
-puts "result registers [llength $registers]"
-puts "result unclocked $unclocked"
-puts "result insertion $mean"
-puts "result earliest [tcl::mathfunc::min {*}$registers]"
-puts "result latest [tcl::mathfunc::max {*}$registers]"
-if {[llength $macros]} {
-    puts "result macro_lead_min [expr {$mean - [tcl::mathfunc::max {*}$macros]}]"
-    puts "result macro_lead_max [expr {$mean - [tcl::mathfunc::min {*}$macros]}]"
-}
-puts "result slew_register $slew_register"
-puts "result slew_tree $slew_tree"
-puts "result tree_cells $tree_cells"
-puts "pin slew_tree $slew_tree_pin"
 set hold 0
 foreach inst [$block getInsts] {
     if {[string match hold* [$inst getName]]} {
         incr hold
     }
 }
-puts "result hold_buffers $hold"
+puts "result - hold_buffers $hold"
 """
 
 COLUMNS = [
@@ -115,70 +123,116 @@ COLUMNS = [
     ("earliest", "earliest", "{:.1f}"),
     ("latest", "latest", "{:.1f}"),
     ("skew", "skew", "{:.1f}"),
-    ("macro_lead_min", "sram lead min", "{:.1f}"),
-    ("macro_lead_max", "sram lead max", "{:.1f}"),
+    ("macro_lead_min", "macro lead min", "{:.1f}"),
+    ("macro_lead_max", "macro lead max", "{:.1f}"),
     ("slew_register", "reg slew", "{:.1f}"),
     ("slew_tree", "tree slew", "{:.1f}"),
 ]
 
 
-def measure(database, spef, level, mode, corner):
+def read_targets(path):
+    targets = {}
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            try:
+                corner, value = words
+                targets[corner] = float(value)
+            except ValueError:
+                raise SystemExit(f"{path}:{number}: expected 'CORNER PS', read {line.strip()!r}")
+    return targets
+
+
+def measure(database, spef, global_route, level, mode, corner, ports, views):
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
         script.write(MEASURE)
-    environment = dict(os.environ, DATABASE=database, SPEF=spef or "", CORNER=corner,
-                       SDC=f"constraints/{level}_{mode}.sdc")
+    environment = dict(os.environ, DATABASE=database, SPEF=spef or "", GLOBAL_ROUTE=str(int(global_route)),
+                       CORNER=corner,
+                       SDC=f"constraints/{level}_{mode}.sdc", CLOCK_PORTS=" ".join(ports),
+                       VIEWS=" ".join(views))
     try:
         run = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", script.name],
                              env=environment, capture_output=True, text=True, timeout=1800)
     finally:
         os.unlink(script.name)
-    values = {}
+    values = {port: {} for port in ports + ["-"]}
     for line in run.stdout.splitlines():
         if line.startswith("result "):
-            _, key, value = line.split()
-            values[key] = float(value)
+            _, port, key, value = line.split()
+            values[port][key] = float(value)
         elif line.startswith("pin "):
-            _, key, value = line.split(maxsplit=2)
-            values[key + "_pin"] = value
-    if run.returncode != 0 or "insertion" not in values:
+            _, port, key, value = line.split(maxsplit=3)
+            values[port][key + "_pin"] = value
+    if run.returncode != 0 or any("insertion" not in values[port] for port in ports):
         sys.stderr.write(run.stdout[-3000:] + run.stderr[-3000:])
         raise SystemExit(f"clock report failed at {mode} {corner}")
-    values["skew"] = values["latest"] - values["earliest"]
-    return values
+    for port in ports:
+        values[port]["skew"] = values[port]["latest"] - values[port]["earliest"]
+        values[port].update(values["-"])
+    return [values[port] for port in ports]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("database")
     parser.add_argument("--spef", help="extracted parasitics; placement estimates without")
+    parser.add_argument("--global-route", action="store_true",
+                        help="parasitics estimated from the database's global routes")
     parser.add_argument("--level", default="pucch_engine")
     parser.add_argument("--modes", default="func shift")
     parser.add_argument("--corners", default="slow typical fast")
+    parser.add_argument("--clock-ports", default="clk", help="ports whose trees are measured")
+    parser.add_argument("--views", default="",
+                        help="Liberty views of hardened blocks, CORNER standing for the corner")
+    parser.add_argument("--lead-target", help="file of lines 'CORNER PS': the macro lead wanted")
     parser.add_argument("--output")
-    parser.add_argument("--insertion", help="file for the func mode's insertion delay, one corner a line")
+    parser.add_argument("--insertion", help="file for the func mode's insertion delay of the first port, one corner a line")
     arguments = parser.parse_args()
 
+    ports = arguments.clock_ports.split()
+    targets = read_targets(arguments.lead_target) if arguments.lead_target else {}
+    columns = list(COLUMNS)
+    if len(ports) > 1:
+        columns.insert(2, ("port", "clock port", "{}"))
+    if targets:
+        columns.insert(columns.index(("macro_lead_max", "macro lead max", "{:.1f}")) + 1,
+                       ("lead_target", "lead target", "{:.1f}"))
+
     rows = []
-    hold_buffers = tree_cells = 0
+    hold_buffers = 0
+    tree_cells = {}
     for mode in arguments.modes.split():
         for corner in arguments.corners.split():
-            values = measure(arguments.database, arguments.spef, arguments.level, mode, corner)
-            values.update(mode=mode, corner=corner)
-            hold_buffers = values["hold_buffers"]
-            tree_cells = values["tree_cells"]
-            rows.append(values)
+            results = measure(arguments.database, arguments.spef, arguments.global_route, arguments.level, mode,
+                              corner, ports, arguments.views.split())
+            for port, values in zip(ports, results):
+                values.update(mode=mode, corner=corner, port=port)
+                if corner in targets and "macro_lead_min" in values:
+                    values["lead_target"] = targets[corner]
+                hold_buffers = values["hold_buffers"]
+                tree_cells[port] = values["tree_cells"]
+                rows.append(values)
 
-    lines = [f"# made by scripts/clock_report.py from {arguments.database}"
-             + (f" and {arguments.spef}" if arguments.spef else ", placement parasitics"),
+    if arguments.spef:
+        source = f" and {arguments.spef}"
+    elif arguments.global_route:
+        source = ", global-route parasitics"
+    else:
+        source = ", placement parasitics"
+    lines = [f"# made by scripts/clock_report.py from {arguments.database}{source}",
              "# times in ps, slews the largest at any pin"]
-    header = [title for _, title, _ in COLUMNS]
-    table = [[form.format(row[key]) if key in row else "-" for key, _, form in COLUMNS] for row in rows]
+    header = [title for _, title, _ in columns]
+    table = [[form.format(row[key]) if key in row else "-" for key, _, form in columns] for row in rows]
     widths = [max(len(cell) for cell in column) for column in zip(header, *table)]
     for cells in [header] + table:
         lines.append("  ".join(cell.rjust(width) for cell, width in zip(cells, widths)))
     for row in rows:
-        lines.append(f"largest tree slew at {row['mode']} {row['corner']}: {row.get('slew_tree_pin', '-')}")
-    lines.append(f"clock tree cells {tree_cells:.0f}, hold buffers {hold_buffers:.0f}")
+        where = f"{row['mode']} {row['corner']}" + (f" {row['port']}" if len(ports) > 1 else "")
+        lines.append(f"largest tree slew at {where}: {row.get('slew_tree_pin', '-')}")
+    cells = ", ".join(f"{port} {count:.0f}" for port, count in tree_cells.items())
+    lines.append(f"clock tree cells {cells}, hold buffers {hold_buffers:.0f}")
     text = "\n".join(lines) + "\n"
     sys.stdout.write(text)
     if arguments.output:
@@ -187,7 +241,7 @@ def main():
     if arguments.insertion:
         with open(arguments.insertion, "w") as insertion:
             for row in rows:
-                if row["mode"] == "func":
+                if row["mode"] == "func" and row["port"] == ports[0]:
                     insertion.write(f"{row['corner']} {row['insertion']:.1f}\n")
 
     return 0

@@ -2,10 +2,14 @@
 include = ["signoff/pucch_engine.limits.toml", "signoff/pucch_engine_power.toml"]
 design = "designs/pucch_engine.json"
 
+# the routed database before its repair can be judged with -D stage=routed
+[vars]
+stage = "final"
+
 [files]
 synth = "build/pucch_engine/synth.v"
-odb = "build/pucch_engine/final.odb"
-gds = "build/pucch_engine/final.gds"
+odb = "build/pucch_engine/$stage.odb"
+gds = "build/pucch_engine/$stage.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,260 @@
+source flow/common.tcl
+if {[info exists ::env(BUILD_DIR)]} {
+    set out $::env(BUILD_DIR)
+}
+
+# wires destroyed ahead of the detailed route: all, or those of changed nets
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "all"}]
+if {$reroute ni {all changed}} {
+    error "ECO_REROUTE must be all or changed, not $reroute"
+}
+
+set step_start [clock seconds]
+proc step_done {name} {
+    global step_start
+    puts "eco step $name: [expr {[clock seconds] - $step_start}] s"
+    set step_start [clock seconds]
+}
+
+# Worst slack, total negative slack and failing endpoints of each corner
+proc report_corner_slack {label} {
+    foreach corner {slow fast} {
+        foreach {side check} {max setup min hold} {
+            set worst [get_property [find_timing_paths -path_delay $side -scenes $corner] slack]
+            set failing [find_timing_paths -path_delay $side -scenes $corner \
+                -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+            set total 0.0
+            set count 0
+            foreach path $failing {
+                set slack [get_property $path slack]
+                if {$slack < 0} {
+                    set total [expr {$total + $slack}]
+                    incr count
+                }
+            }
+            puts [format "slack %s %s %s: worst %.1f ps, total %.1f ps, %d endpoints" \
+                $label $corner $check $worst $total $count]
+        }
+    }
+}
+
+proc physical_only {inst} {
+    regexp {^(FILLER|TAPCELL)} [[$inst getMaster] getName]
+}
+
+# Connections of every signal net, as instance pins and ports
+proc net_connections {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins [lmap iterm [$net getITerms] { set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        dict set found [$net getName] [lsort $pins]
+    }
+    return $found
+}
+
+# Threshold-voltage flavours of a cell share its layout, so a swap between
+# them needs neither legalization nor new wires.
+proc same_layout {master_name other_name} {
+    global layout_cache
+    set key [list $master_name $other_name]
+    if {![info exists layout_cache($key)]} {
+        set shapes {}
+        foreach name $key {
+            set master [[ord::get_db] findMaster $name]
+            set pins [list [$master getWidth] [$master getHeight]]
+            foreach mterm [$master getMTerms] {
+                foreach mpin [$mterm getMPins] {
+                    foreach box [$mpin getGeometry] {
+                        lappend pins [list [$mterm getName] [[$box getTechLayer] getName] \
+                            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    }
+                }
+            }
+            lappend shapes [lsort $pins]
+        }
+        set layout_cache($key) [expr {[lindex $shapes 0] eq [lindex $shapes 1]}]
+    }
+    return $layout_cache($key)
+}
+
+proc instance_states {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[physical_only $inst]} continue
+        dict set found [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $found
+}
+
+# both corners, the routed database and its extracted parasitics
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib [concat [cell_libs $corner] [sram_libs]] {
+        read_liberty -corner $corner $lib
+    }
+    foreach lib $extra_libs {
+        read_liberty -corner $corner [string map [list CORNER $corner] $lib]
+    }
+}
+read_db $out/routed.odb
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/routed.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $kit/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+step_done load
+
+report_corner_slack before
+report_tns
+step_done report_before
+
+remove_fillers
+set states_before [instance_states]
+set connections_before [net_connections]
+step_done record
+
+# Repair runs inside an incremental global route, so that every net it
+# changes is rerouted and timed on its new route. The estimate from the
+# global route makes that the resizer's source of parasitics, and the SPEF
+# read again puts the extracted values back on every net until it changes.
+global_route -start_incremental
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/routed.spef
+}
+step_done global_route_start
+
+repair_design -slew_margin 20 -cap_margin 20
+step_done repair_design
+
+# The margins cover the change from a global route to the detailed route on
+# the repaired nets, and for hold also the few picoseconds that flat timing
+# of the top loses inside an engine. Setup repair works on the worst path
+# alone and then swaps threshold voltages over every failing endpoint,
+# because each move is rerouted at once and a full pass over the failing
+# endpoints would take hours.
+repair_timing -setup -setup_margin 10 -repair_tns 0
+step_done repair_setup
+
+repair_timing -hold -hold_margin 10
+step_done repair_hold
+
+report_corner_slack repaired
+step_done report_repaired
+
+# Only new and resized cells may move, so every other cell is locked for
+# legalization and released after it.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $states_before $name]} continue
+    if {[same_layout [lindex [dict get $states_before $name] 0] [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+step_done detailed_placement
+
+# cells added, removed and resized
+set states_after [instance_states]
+set added 0
+set resized 0
+set swapped 0
+set moved_or_changed {}
+dict for {name state} $states_after {
+    if {![dict exists $states_before $name]} {
+        incr added
+        dict set moved_or_changed $name 1
+        continue
+    }
+    set previous [dict get $states_before $name]
+    if {[lindex $previous 0] ne [lindex $state 0]} {
+        if {[same_layout [lindex $previous 0] [lindex $state 0]]} {
+            incr swapped
+        } else {
+            incr resized
+            dict set moved_or_changed $name 1
+        }
+    }
+    if {[lrange $previous 1 end] ne [lrange $state 1 end]} {
+        dict set moved_or_changed $name 1
+    }
+}
+set removed [llength [lmap name [dict keys $states_before] { if {[dict exists $states_after $name]} continue; set name }]]
+puts "cells: [dict size $states_before] before, [dict size $states_after] after, $added added,\
+    $removed removed, $resized resized, $swapped swapped to another threshold voltage"
+
+# The old wire of a net whose pins changed or moved no longer reaches them,
+# so it is destroyed and the net is routed afresh. On the engine, a route of
+# those nets alone converged far more slowly than a full route, and stopped
+# on a pin of an untouched net without an access point (DRT-1231). Every
+# wire is therefore destroyed unless ECO_REROUTE is "changed", and the
+# global route's guides are kept.
+set connections_after [net_connections]
+set changed 0
+set destroyed 0
+foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![dict exists $connections_after $name]} continue
+    set touched [expr {![dict exists $connections_before $name]
+        || [dict get $connections_before $name] ne [dict get $connections_after $name]}]
+    if {!$touched} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $moved_or_changed [[$iterm getInst] getName]]} {
+                set touched 1
+                break
+            }
+        }
+    }
+    incr changed $touched
+    set wire [$net getWire]
+    if {($touched || $reroute eq "all") && $wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "nets whose pins changed or moved: $changed, wires destroyed: $destroyed"
+step_done wires
+
+global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+step_done global_route_end
+
+detailed_route \
+    -output_drc $out/eco_route_drc.rpt \
+    -output_maze $out/eco_route_maze.log \
+    -drc_report_iter_step 5 \
+    -verbose 1
+step_done detailed_route
+
+# router markers left in the final report
+set markers 0
+if {[file exists $out/eco_route_drc.rpt]} {
+    set report [open $out/eco_route_drc.rpt]
+    foreach line [split [read $report] \n] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $report
+}
+puts "router violations: $markers"
+
+check_antennas -report_file $out/eco_antenna.rpt
+step_done antennas
+
+set result final
+source flow/write_routed.tcl
+step_done write
