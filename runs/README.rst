@@ -81,6 +81,26 @@ is an estimate. The commit is the one whose files reproduce the run.
      - 0 router markers
      - 11,016
      - 86,091
+   * - :doc:`engine_clock_balance`
+     - e3df552
+     - routed, extracted, GDS
+     - -232.2
+     - -109,230
+     - -72.1
+     - 0
+     - 0 router markers
+     - 11,022
+     - 86,019
+   * - :doc:`top_route`
+     - e3df552
+     - global route; detailed route stopped
+     - -395.0
+     - -34,470
+     - -23.2
+     - 7
+     - not finished
+     - see record
+     - see record
    * - :doc:`rtl_freeze`
      - fdbfc44
      - RTL freeze
@@ -93,5 +113,7 @@ is an estimate. The commit is the one whose files reproduce the run.
      - n/a
 
 In the placement rows, hold is before the clock tree and before any hold
-repair, and overflow and DRC are not run. The routed row is on extracted
-parasitics; its cell area leaves out the six SRAMs (6,483 um2).
+repair, and overflow and DRC are not run. The routed
+rows are on extracted parasitics, before the repair stage, and their cell
+areas leave out the six SRAMs (6,483 um2). The top's routing row is on
+global-route parasitics with the clock nets routed alone.

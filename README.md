@@ -13,7 +13,8 @@ the ACK/NACK hypotheses, and decides at the descriptor's initial shift.
 The placed top, 751.68 x 375.84 um: eight engines in two rows, the top's
 cells in the spine between them, pins on the west, east and south edges
 (run `runs/top_placement.rst`). The routed engine, 172.8 um square, is in
-`runs/pictures/pucch_engine_routed.png` (run `runs/engine_route.rst`).
+`runs/pictures/pucch_engine_routed.png` (run `runs/engine_route.rst`,
+commit 23bd526).
 
 ## Targets and results
 
@@ -26,23 +27,23 @@ typical-only views.
 
 | Target | Specification | Measured | Where |
 | --- | --- | --- | --- |
-| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | engine routed WNS -195.8 ps (not met); top placed WNS +9.5 ps | `runs/engine_route.rst`, `runs/top_placement.rst` |
+| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | engine routed WNS -232.2 ps before repair (not met); top placed WNS +9.5 ps, -395.0 ps at global route | `runs/engine_clock_balance.rst`, `runs/top_route.rst` |
 | register clock | 614.4 MHz, `clk` divided by two, synchronous | constrained as a generated clock; timed at top placement | `constraints/` |
 | scan shift | 200 MHz | shift-mode SDC at 5 ns at both levels; chains flushed in simulation on the placed netlists | `constraints/`, `make scan-shift` |
 | uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
-| hold at SS and FF | met | not met: engine routed hold -66.2 ps | `runs/engine_route.rst` |
+| hold at SS and FF | met | not met: engine routed hold -10.7 ps at SS and -72.1 ps at FF before repair | `runs/engine_clock_balance.rst` |
 | detections per slot | 3,072 at least | 3,201 | bench `workload` |
 | PRB interval | 1,600 cycles at most | 1,537 | bench `workload` |
 | report latency | 2,560 cycles at most | 1,985 | bench `workload` |
 | passing bus | exactly three cycles | checked in every cycle of every bench run; three registers on every bit of the placed top (`make pass-bus-check`) | bench, `scripts/pass_bus_check.py` |
-| SLVT share | 28% of cells at most | engine 27.3% routed | `runs/engine_route.rst` |
+| SLVT share | 28% of cells at most | engine 27.0% routed | `runs/engine_clock_balance.rst` |
 | top outline | 2:1, long side east-west | 751.68 x 375.84 um, 2.000 | `runs/top_placement.rst` |
 | channels | 12 um at most | 11.52 um | `runs/top_placement.rst` |
 | engine utilization | 54% at the start | 53.6% at floorplan, 60% routed | `runs/engine_route.rst` |
-| layers | engine M1-M5, top M1-M7, M8-M9 power | engine routed on M2-M5; top not routed | `runs/engine_route.rst` |
-| clock-pin slew | 60 ps at typical | engine registers 34.5 ps routed; engine skew 253.5 ps at typical | `runs/engine_route.rst` |
+| layers | engine M1-M5, top M1-M7, M8-M9 power | engine routed on M2-M5; top globally routed on M2-M7, not detail-routed | `runs/engine_clock_balance.rst`, `runs/top_route.rst` |
+| clock-pin slew | 60 ps at typical | engine registers 35.4 ps routed; engine skew 149.8 ps at typical (253.5 before leaf balancing) | `runs/engine_clock_balance.rst` |
 | static IR drop | 3% per rail (0.6% engine, 2.4% top) | engine VSS 0.79%, VDD within 0.6%; top not run | `runs/engine_route.rst` |
-| engine size | about 26,000 cells (bar 78,000) | 76,421 synthesized, 86,091 routed | `runs/engine_synthesis.rst`, `runs/engine_route.rst` |
+| engine size | about 26,000 cells (bar 78,000) | 76,421 synthesized, 86,019 routed | `runs/engine_synthesis.rst`, `runs/engine_clock_balance.rst` |
 | top size | about 14,000 cells (bar 42,000) | 12,087 synthesized | `runs/top_placement.rst` |
 | saturation ECO | at most 3% of engine cells | not started | |
 | sign-off | SIGNOFF PASS at both levels and flat | not signed off | `signoff/pending` |
@@ -62,19 +63,27 @@ The design is **not signed off**. What is closed:
   levels;
 * the top through detailed placement at WNS +9.5 ps with its five chains;
 * the engine through clock tree, global and detailed routing (no overflow,
-  no router marker), fill, extraction, GDS and its views for the top;
+  no router marker), fill, extraction and GDS, with leaf-balanced clock
+  groups and SRAM repeaters (`runs/engine_clock_balance.rst`);
+* the flow's repair stage on the routed database (`flow/eco.tcl`) and the
+  top's back end (`make top-route`), whose clock trunks now keep their
+  shape through global routing (`runs/top_route.rst`);
 * the project's own checks: scan shift simulation (both levels, placed
   netlists), four-state reset check in Icarus, passing-bus register count,
   IR split and flat timing, each seen to fail once on a broken input.
 
 What is open, each with its figure in `signoff/pending`:
 
-* the engine's routed timing: setup -195.8 ps and hold -66.2 ps at the
-  slow corner, from a clock tree whose last-level nets the router laid
-  over 100 um on M2 to M5 (253.5 ps of skew at typical) and from detours
-  in the correlator (`runs/engine_route.rst`);
-* the top's clock tree, routing and GDS, and the full sign-off run of the
-  top; flat timing and the scan shift simulation of the routed netlists;
+* the engine's routed timing: setup -232.2 ps and hold -72.1 ps at the
+  fast corner before repair. Leaf balancing cut the routed skew from 253.5
+  to 149.8 ps at typical, and the rest comes from two of the tree
+  builder's fifth-level buffers that stand 50 um from their leaves, on the
+  far side of a corr buffer SRAM (`runs/engine_clock_balance.rst`);
+ECO_STATUS* the top's routing: at global route setup misses by 395.0 ps on
+  signal paths that the full spine sends round it, and the detailed
+  route, GDS and the top's sign-off run are still to come; the top's
+  figures so far rest on the views of the engine of commit 23bd526;
+* flat timing and the scan shift simulation of the routed netlists;
 * the engine is about three times the planned size, so its outline is
   172.8 um square rather than 140 um, and the top 751.68 x 375.84 um
   rather than 620 x 310 um;
@@ -100,8 +109,9 @@ build folder took 22 minutes on this machine with four threads.
 | `make ci` | the checks above |
 | `make engine` | engine through placement and its views, in `build/pucch_engine/` |
 | `make top` | top through placement, in `build/pucch_top/` |
-| `make engine-route` | engine clock tree, routing, fill, extraction, GDS, clock reports and the views for the top |
-| `make signoff` | both levels to GDS, `signoff run` at each level, then the project's own checks on the routed netlists; the top's back end (`top-route`) is not in the repository yet, so its steps fail |
+| `make engine-route` | engine clock tree, routing, fill, extraction and GDS (`routed.*`), repair on the extracted parasitics (`final.*`), clock reports and the views for the top |
+| `make top-route` | top clock tree, routing, repair and GDS against the routed engine's views, with its clock reports |
+| `make signoff` | both levels to GDS, `signoff run` at each level, then the project's own checks on the routed netlists |
 | `make reset-check`, `make pass-bus-check`, `make ir-split` | four-state reset check, passing-bus register count, IR split between the levels |
 | `make power-sources` | regenerates the sign-off feed points in `signoff/*_power.toml` from the top's grid |
 | `make flat-timing` | flat timing of the top with every engine from its own netlist and SPEF, in `build/flat_timing/` (waits for the routed levels) |
