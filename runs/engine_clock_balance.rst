@@ -6,7 +6,7 @@ its worst path was all clock skew: the launch register was clocked
 195 ps after the capture register. This run balanced the tree's leaves,
 gave each SRAM branch a repeater at the macro, made the engine's pins one
 M3 wire wide, and added a repair stage on the routed database. Commit
-COMMIT reproduces it. Figures are at the slow corner unless a row says
+e3df552 reproduces it. Figures are at the slow corner unless a row says
 otherwise, and every path through an SRAM rests on the macros'
 typical-only views.
 
@@ -185,6 +185,11 @@ threshold voltage. The full detailed route on the kept guides took
    slack fast max: worst 153.3 ps, total 0.0 ps, 0 failing endpoints
    slack fast min: worst -7.3 ps, total -279.5 ps, 88 failing endpoints
 
+The full reroute moved clock wires too: skew on ``final.odb`` and its SPEF
+is 173.3, 166.2 and 161.1 ps at the slow, typical and fast corners (155.9,
+149.8 and 145.1 before), with an insertion delay of 425.1, 306.0 and
+239.5 ps, which ``insertion.txt`` hands to the top.
+
 The repaired engine has 87,390 cells at 61%, and its SLVT share is 29.4%,
 over the 28% of the specification: setup repair swapped cells to SLVT
 with no bound on the share. The clock gates' scan enable buffers still
@@ -214,7 +219,7 @@ Sign-off run
 engine before repair, on three cores while the repair stage ran. It
 passed lock, size, design, structure, placement, grid, LVS, crossings,
 equivalence, coverage, the RTL comparison, routing, corners, bench, power,
-macros and the constraint checks. The port-register skew of the clocks
+macros, parasitics, goals and the constraint checks. The port-register skew of the clocks
 check now passes, so its pending row is gone. Against the engine's
 figures it still misses:
 
@@ -231,6 +236,15 @@ figures it still misses:
      - VSS 0.603% (4.22 mV) against 0.6%, at ``clkbuf_5_1__f_clk``
        (94.9, 26.5 um), one of the fifth-level tree buffers stacked east
        of the corr buffer; 0.79% before
-SIGNOFF_REST
+   * - electrical
+     - slew over the limit on 56 pins at SS, worst 0.709 ns at the clock
+       gates' scan enable buffers (limit 0.32 ns); 4.84 ns on 230 pins
+       before they were built as a tree
+   * - record
+     - the routed figures are not in ``runs/signoff.csv``
+
+DRC, gate-level simulation and mutants passed as well. The run took
+4,535 s and ended in SIGNOFF FAIL only because the clocks check's pending
+row no longer matched a failure; that row is now removed.
 The repaired engine (``final.odb``) has not yet had its sign-off run, and
 no figure of this run is recorded in ``runs/signoff.csv``.

@@ -27,16 +27,16 @@ typical-only views.
 
 | Target | Specification | Measured | Where |
 | --- | --- | --- | --- |
-| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | engine routed WNS -232.2 ps before repair (not met); top placed WNS +9.5 ps, -395.0 ps at global route | `runs/engine_clock_balance.rst`, `runs/top_route.rst` |
+| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | engine routed WNS -232.2 ps before repair and -106.0 ps after it (not met); top placed WNS +9.5 ps, -395.0 ps at global route | `runs/engine_clock_balance.rst`, `runs/top_route.rst` |
 | register clock | 614.4 MHz, `clk` divided by two, synchronous | constrained as a generated clock; timed at top placement | `constraints/` |
 | scan shift | 200 MHz | shift-mode SDC at 5 ns at both levels; chains flushed in simulation on the placed netlists | `constraints/`, `make scan-shift` |
 | uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
-| hold at SS and FF | met | not met: engine routed hold -10.7 ps at SS and -72.1 ps at FF before repair | `runs/engine_clock_balance.rst` |
+| hold at SS and FF | met | not met: engine routed hold -72.1 ps at FF before repair and -7.3 ps after it | `runs/engine_clock_balance.rst` |
 | detections per slot | 3,072 at least | 3,201 | bench `workload` |
 | PRB interval | 1,600 cycles at most | 1,537 | bench `workload` |
 | report latency | 2,560 cycles at most | 1,985 | bench `workload` |
 | passing bus | exactly three cycles | checked in every cycle of every bench run; three registers on every bit of the placed top (`make pass-bus-check`) | bench, `scripts/pass_bus_check.py` |
-| SLVT share | 28% of cells at most | engine 27.0% routed | `runs/engine_clock_balance.rst` |
+| SLVT share | 28% of cells at most | engine 27.0% routed, 29.4% after the repair stage (not met) | `runs/engine_clock_balance.rst` |
 | top outline | 2:1, long side east-west | 751.68 x 375.84 um, 2.000 | `runs/top_placement.rst` |
 | channels | 12 um at most | 11.52 um | `runs/top_placement.rst` |
 | engine utilization | 54% at the start | 53.6% at floorplan, 60% routed | `runs/engine_route.rst` |
@@ -79,7 +79,11 @@ What is open, each with its figure in `signoff/pending`:
   to 149.8 ps at typical, and the rest comes from two of the tree
   builder's fifth-level buffers that stand 50 um from their leaves, on the
   far side of a corr buffer SRAM (`runs/engine_clock_balance.rst`);
-ECO_STATUS* the top's routing: at global route setup misses by 395.0 ps on
+* the repaired engine: the repair stage took setup to -106.0 ps at the
+  slow corner and hold to -7.3 ps at the fast corner on extracted
+  parasitics, with no router marker, but raised the SLVT share to 29.4%
+  (bar 28%), and its sign-off run has not been made;
+* the top's routing: at global route setup misses by 395.0 ps on
   signal paths that the full spine sends round it, and the detailed
   route, GDS and the top's sign-off run are still to come; the top's
   figures so far rest on the views of the engine of commit 23bd526;
