@@ -12,9 +12,9 @@ the ACK/NACK hypotheses, and decides at the descriptor's initial shift.
 
 The placed top, 751.68 x 375.84 um: eight engines in two rows, the top's
 cells in the spine between them, pins on the west, east and south edges
-(run `runs/top_placement.rst`). The routed engine, 172.8 um square, is in
-`runs/pictures/pucch_engine_routed.png` (run `runs/engine_route.rst`,
-commit 23bd526).
+(run `runs/top_placement.rst`). The routed and repaired engine, 172.8 um
+square, is in `runs/pictures/pucch_engine_routed.png` (run
+`runs/engine_clock_balance.rst`, commit e3df552).
 
 ## Targets and results
 
