@@ -191,3 +191,90 @@ proc clock_balance_leaves {root master prefix {sram_lead 0.0} {percentile 0.9} {
     }
     return $added
 }
+
+# Tree buffer placement
+# The tree builder places each buffer above the leaves at a branch point of
+# its H-tree. Where that point falls on an SRAM, legalization moves the
+# buffer to the SRAM's far edge: in the engine, four fifth-level buffers
+# stood 50 to 77 um from their leaves, whose nets then carried over 60 fF,
+# and they stacked into the engine's worst supply-drop spot. Each buffer
+# that drives other tree buffers moves to the centroid of the pins that it
+# drives, deepest first, so that a parent sees its children where they end
+# up; a point inside a macro is moved out to the macro's nearest edge.
+proc clock_point_outside_macros {x y margin} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $margin}]
+        set y0 [expr {[$box yMin] - $margin}]
+        set x1 [expr {[$box xMax] + $margin}]
+        set y1 [expr {[$box yMax] + $margin}]
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+            continue
+        }
+        set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+            [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+    return [list $x $y]
+}
+
+proc clock_relocate_tree {root {threshold 5.0}} {
+    set depth [dict create]
+    set order {}
+    set pending [list [list $root 0]]
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net level
+        set pending [lrange $pending 1 end]
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {[$term isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                set child [[$inst findITerm Y] getNet]
+                if {$child ne "NULL"} {
+                    lappend order [list $inst $level]
+                    lappend pending [list $child [expr {$level + 1}]]
+                }
+            }
+        }
+    }
+    set margin [ord::microns_to_dbu 1.0]
+    set moved 0
+    set worst 0.0
+    foreach entry [lsort -integer -decreasing -index 1 $order] {
+        set inst [lindex $entry 0]
+        set output [[$inst findITerm Y] getNet]
+        set x 0
+        set y 0
+        set count 0
+        set buffers 0
+        foreach term [$output getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            if {[string match BUF* [[[$term getInst] getMaster] getName]]} {
+                incr buffers
+            }
+            lassign [$term getAvgXY] found px py
+            incr x $px
+            incr y $py
+            incr count
+        }
+        if {!$count || !$buffers} {
+            continue
+        }
+        lassign [clock_point_outside_macros [expr {$x / $count}] [expr {$y / $count}] $margin] x y
+        lassign [$inst getLocation] ix iy
+        set distance [ord::dbu_to_microns [expr {abs($ix - $x) + abs($iy - $y)}]]
+        if {$distance <= $threshold} {
+            continue
+        }
+        set worst [expr {max($worst, $distance)}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    puts [format "tree buffers moved to their sinks: %d, farthest %.1f um" $moved $worst]
+    return $moved
+}

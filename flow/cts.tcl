@@ -188,13 +188,15 @@ clock_tree_synthesis \
     -repair_clock_nets \
     -apply_ndr none
 
+source flow/clock_balance.tcl
+clock_relocate_tree $clock_net
+detailed_placement
 estimate_parasitics -placement
 
 # leaf balance
 # Gated registers trailed free ones by about 65 ps once routed, the gate's
 # own delay and its longer feed. Each tree buffer's group is brought to a
 # common target by delay buffers ahead of it.
-source flow/clock_balance.tcl
 puts "clock gate feed buffers: [clock_split_mixed $clock_net clock_gate_feed]"
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 puts "clock delay buffers: [clock_balance_leaves $clock_net $delay_master clock_delay]"
@@ -374,6 +376,35 @@ while {[llength $pending]} {
     }
 }
 puts "scan enable buffers sized up: $tree_buffers"
+
+# The tops of both scan enable trees hung on the port net, which spans the
+# engine, so the port's driver alone gave their inputs up to 0.71 ns of
+# slew once routed. Each tree now takes a buffer of its own at the port.
+set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set port_loads [dict create gate {} flop {}]
+foreach term [$scan_enable getITerms] {
+    if {[$term isInputSignal]} {
+        dict lappend port_loads [expr {[string match scan_en_gate_* [[$term getInst] getName]] ? "gate" : "flop"}] $term
+    }
+}
+dict for {kind terms} $port_loads {
+    if {![llength $terms]} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block $strong_buffer scan_en_port_$kind]
+    set net [odb::dbNet_create $block scan_en_port_${kind}_net]
+    foreach term $terms {
+        $term disconnect
+        $term connect $net
+    }
+    [$buffer findITerm A] connect $scan_enable
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $port_x $port_y
+    $buffer setPlacementStatus PLACED
+    puts "scan enable port buffer for the $kind tree: [llength $terms] loads"
+}
 
 detailed_placement
 estimate_parasitics -placement

@@ -147,6 +147,86 @@ step_done repair_setup
 repair_timing -hold -hold_margin 10
 step_done repair_hold
 
+# SLVT share
+# Setup repair swaps cells to SLVT without regard to the specification's
+# bar of 28% of cells (Vt mix). Cells are swapped back to the LVT flavour
+# of the same layout, those with the most setup slack first, in rounds,
+# until the share is under the bar less a margin for the later stages.
+# A cell is taken only while its worst setup slack at the slow corner
+# exceeds its own LVT penalty with room to spare, and timing is updated
+# between rounds, so a path shared by several swapped cells is seen again.
+# The corner slack after it is read from path searches: report_worst_slack
+# read -682 ps after these swaps where no path was under -106 ps.
+proc vt_counts {} {
+    set total 0
+    set slvt {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {[physical_only $inst] || [string match DECAP* $name] || ![regexp {_ASAP7_75t_(R|L|SL)$} $name]} continue
+        incr total
+        if {[string match *_ASAP7_75t_SL $name]} {
+            lappend slvt $inst
+        }
+    }
+    return [list $total $slvt]
+}
+
+proc inst_setup_slack {inst} {
+    set worst 1e9
+    foreach term [$inst getITerms] {
+        if {![$term isOutputSignal]} continue
+        set pin [get_pins "[$inst getName]/[[$term getMTerm] getName]"]
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# clock network cells keep their flavour, and cells without a setup path
+# (an infinite slack) are left alone
+proc inst_on_clock {inst} {
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set vt_limit [expr {[info exists ::env(SLVT_SHARE)] ? $::env(SLVT_SHARE) : 0.275}]
+set vt_margin 60.0
+for {set round 0} {$round < 8} {incr round} {
+    lassign [vt_counts] total slvt
+    set excess [expr {[llength $slvt] - int($vt_limit * $total)}]
+    puts [format "slvt round %d: %d of %d cells (%.2f%%), %d over" $round [llength $slvt] $total \
+        [expr {100.0 * [llength $slvt] / $total}] $excess]
+    if {$excess <= 0} break
+    set ranked {}
+    foreach inst $slvt {
+        set slack [inst_setup_slack $inst]
+        if {$slack > $vt_margin && $slack < 1e5 && ![inst_on_clock $inst]} {
+            lappend ranked [list $slack $inst]
+        }
+    }
+    set batch [expr {max($excess / 2, min($excess, 200))}]
+    set taken 0
+    foreach entry [lsort -real -decreasing -index 0 $ranked] {
+        if {$taken >= $batch} break
+        set inst [lindex $entry 1]
+        set name [[$inst getMaster] getName]
+        set master [[ord::get_db] findMaster [regsub {_SL$} $name _L]]
+        if {$master eq "NULL" || ![same_layout $name [$master getName]]} continue
+        replace_cell [$inst getName] [$master getName]
+        incr taken
+    }
+    puts "slvt round $round: $taken cells back to LVT of [llength $ranked] with over $vt_margin ps"
+    if {!$taken} break
+}
+step_done slvt_share
+
 report_corner_slack repaired
 step_done report_repaired
 
