@@ -16,11 +16,12 @@ proc step_done {name} {
     set step_start [clock seconds]
 }
 
-# Worst slack, total negative slack and failing endpoints of each corner
+# Worst slack, total negative slack and failing endpoints of each corner,
+# over every path group (the top has one for each clock)
 proc report_corner_slack {label} {
     foreach corner {slow fast} {
         foreach {side check} {max setup min hold} {
-            set worst [get_property [find_timing_paths -path_delay $side -scenes $corner] slack]
+            set worst [get_property [lindex [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack] 0] slack]
             set failing [find_timing_paths -path_delay $side -scenes $corner \
                 -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
             set total 0.0
@@ -309,7 +310,10 @@ foreach net [[ord::get_db_block] getNets] {
 puts "nets whose pins changed or moved: $changed, wires destroyed: $destroyed"
 step_done wires
 
-global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+# The top's full global route ends with a few overflows on M6 that the
+# detailed router clears (-allow_congestion there too), so the incremental
+# route may end congested as well.
+global_route -end_incremental -allow_congestion -congestion_report_file $out/eco_congestion.rpt
 step_done global_route_end
 
 detailed_route \
