@@ -91,6 +91,16 @@ is an estimate. The commit is the one whose files reproduce the run.
      - 0 router markers
      - 11,022
      - 86,019
+   * - :doc:`engine_tree_relocation`
+     - 9185014
+     - routed, extracted, GDS; repair stage stopped in detailed route
+     - -118.2
+     - -52,086
+     - -61.2
+     - 0
+     - 0 router markers
+     - 10,978
+     - 85,320
    * - :doc:`top_route`
      - e3df552
      - global route; detailed route stopped
