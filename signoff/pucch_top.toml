@@ -2,13 +2,15 @@
 include = ["signoff/pucch_top.limits.toml", "signoff/pucch_top_power.toml"]
 design = "designs/pucch_top.json"
 
+# the routed database before its repair can be judged with -D stage=routed
 [vars]
 engine_view = "pucch_engine"
+stage = "final"
 
 [files]
 synth = "build/pucch_top/synth.v"
-odb = "build/pucch_top/final.odb"
-gds = "build/pucch_top/final.gds"
+odb = "build/pucch_top/$stage.odb"
+gds = "build/pucch_top/$stage.gds"
 
 [[mode]]
 name = "func"
