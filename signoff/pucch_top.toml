@@ -2,6 +2,11 @@
 include = ["signoff/pucch_top.limits.toml", "signoff/pucch_top_power.toml"]
 design = "designs/pucch_top.json"
 
+# In shift mode both clock pins take the tester's one clock (the shift
+# SDC's two 200 MHz clocks at the same phase); in functional mode axi_clk
+# is generated from clk.
+related_clocks = [["clk", "axi_clk"]]
+
 # the routed database before its repair can be judged with -D stage=routed
 [vars]
 engine_view = "pucch_engine"
@@ -64,3 +69,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched after synthesis"
+
+# Interface, AXI4-Lite registers: both responses are always OKAY, addresses
+# are word aligned, and every writable field lies in bits 15:0.
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "write and read responses are always OKAY (0)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "addresses are word aligned (bits 1:0 ignored) and no writable field lies above bit 15, so the upper data bits and their strobes are not read"
+
+# Bits 63:62 of an engine's report are reserved and tied to 0 inside the
+# engine (its listed constant outputs), so its timing view gives them no
+# clock and they reach the report stage as if asynchronous.
+[[crossing]]
+scheme = "static"
+from = ["u_engine_*.rpt_data[62]", "u_engine_*.rpt_data[63]"]
+reason = "reserved report bits, constant 0 in every engine"
