@@ -111,6 +111,16 @@ is an estimate. The commit is the one whose files reproduce the run.
      - not finished
      - see record
      - see record
+   * - :doc:`top_routed`
+     - f1867ab
+     - routed, extracted, GDS
+     - -287.8
+     - -45,531
+     - -5.4
+     - 5
+     - 0 router markers
+     - 3,474
+     - 20,963
    * - :doc:`rtl_freeze`
      - fdbfc44
      - RTL freeze
@@ -126,4 +136,7 @@ In the placement rows, hold is before the clock tree and before any hold
 repair, and overflow and DRC are not run. The routed
 rows are on extracted parasitics, before the repair stage, and their cell
 areas leave out the six SRAMs (6,483 um2). The top's routing row is on
-global-route parasitics with the clock nets routed alone.
+global-route parasitics with the clock nets routed alone. The routed top
+row rests on the engine views of commit e3df552; its overflow is the
+global route's, left to the detailed router, and its cell area is
+sign-off's, without the engines.

@@ -12,9 +12,11 @@ the ACK/NACK hypotheses, and decides at the descriptor's initial shift.
 
 The placed top, 751.68 x 375.84 um: eight engines in two rows, the top's
 cells in the spine between them, pins on the west, east and south edges
-(run `runs/top_placement.rst`). The routed and repaired engine, 172.8 um
-square, is in `runs/pictures/pucch_engine_routed.png` (run
-`runs/engine_clock_balance.rst`, commit e3df552).
+(run `runs/top_placement.rst`). The routed engine, 172.8 um square, is in
+`runs/pictures/pucch_engine_routed.png` (run
+`runs/engine_tree_relocation.rst`, commit 9185014) and the routed top in
+`runs/pictures/pucch_top_routed.png` (run `runs/top_routed.rst`, flow of
+commit f1867ab on the engine of commit e3df552).
 
 ## Targets and results
 
@@ -27,24 +29,24 @@ typical-only views.
 
 | Target | Specification | Measured | Where |
 | --- | --- | --- | --- |
-| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | engine routed WNS -232.2 ps before repair and -106.0 ps after it (not met); top placed WNS +9.5 ps, -395.0 ps at global route | `runs/engine_clock_balance.rst`, `runs/top_route.rst` |
+| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | not met: engine routed WNS -118.2 ps (sign-off run); top routed WNS -289.3 ps before its repair stage (sign-off run); flat -434.6 ps | `runs/engine_tree_relocation.rst`, `runs/top_routed.rst` |
 | register clock | 614.4 MHz, `clk` divided by two, synchronous | constrained as a generated clock; timed at top placement | `constraints/` |
-| scan shift | 200 MHz | shift-mode SDC at 5 ns at both levels; chains flushed in simulation on the placed netlists | `constraints/`, `make scan-shift` |
+| scan shift | 200 MHz | shift-mode SDC at 5 ns at both levels; chains flushed in simulation on the placed netlists and the routed engine's | `constraints/`, `make scan-shift` |
 | uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
-| hold at SS and FF | met | not met: engine routed hold -72.1 ps at FF before repair and -7.3 ps after it | `runs/engine_clock_balance.rst` |
+| hold at SS and FF | met | not met: engine routed -52.7 ps at SS and -61.2 ps at FF; top routed -5.4 ps at SS and -2.7 ps at FF; flat -25.2 ps at SS at the engines' report outputs | `runs/engine_tree_relocation.rst`, `runs/top_routed.rst` |
 | detections per slot | 3,072 at least | 3,201 | bench `workload` |
 | PRB interval | 1,600 cycles at most | 1,537 | bench `workload` |
 | report latency | 2,560 cycles at most | 1,985 | bench `workload` |
 | passing bus | exactly three cycles | checked in every cycle of every bench run; three registers on every bit of the placed top (`make pass-bus-check`) | bench, `scripts/pass_bus_check.py` |
-| SLVT share | 28% of cells at most | engine 27.0% routed, 29.4% after the repair stage (not met) | `runs/engine_clock_balance.rst` |
+| SLVT share | 28% of cells at most | engine 28.0% routed (23,849 of 85,320); the repair stage now holds it to 27.5%; top 12.8% routed | `runs/engine_tree_relocation.rst` |
 | top outline | 2:1, long side east-west | 751.68 x 375.84 um, 2.000 | `runs/top_placement.rst` |
 | channels | 12 um at most | 11.52 um | `runs/top_placement.rst` |
 | engine utilization | 54% at the start | 53.6% at floorplan, 60% routed | `runs/engine_route.rst` |
-| layers | engine M1-M5, top M1-M7, M8-M9 power | engine routed on M2-M5; top globally routed on M2-M7, not detail-routed | `runs/engine_clock_balance.rst`, `runs/top_route.rst` |
-| clock-pin slew | 60 ps at typical | engine registers 35.4 ps routed; engine skew 149.8 ps at typical (253.5 before leaf balancing) | `runs/engine_clock_balance.rst` |
-| static IR drop | 3% per rail (0.6% engine, 2.4% top) | engine VSS 0.79%, VDD within 0.6%; top not run | `runs/engine_route.rst` |
-| engine size | about 26,000 cells (bar 78,000) | 76,421 synthesized, 86,019 routed | `runs/engine_synthesis.rst`, `runs/engine_clock_balance.rst` |
-| top size | about 14,000 cells (bar 42,000) | 12,087 synthesized | `runs/top_placement.rst` |
+| layers | engine M1-M5, top M1-M7, M8-M9 power | engine routed on M2-M5, top on M2-M7, both with no router marker | `runs/engine_tree_relocation.rst`, `runs/top_routed.rst` |
+| clock-pin slew | 60 ps at typical | engine registers 35.0 ps, top registers 38.1 ps routed; routed skew at typical 135.5 ps in the engine, 34.0 ps at the top | `runs/engine_tree_relocation.rst`, `runs/top_routed.rst` |
+| static IR drop | 3% per rail (0.6% engine, 2.4% top) | engine VDD 0.487%, VSS 0.578% (met); top VDD 2.80% (not met) | `runs/engine_tree_relocation.rst`, `runs/top_routed.rst` |
+| engine size | about 26,000 cells (bar 78,000) | 76,421 synthesized, 85,320 routed | `runs/engine_synthesis.rst`, `runs/engine_tree_relocation.rst` |
+| top size | about 14,000 cells (bar 42,000) | 12,087 synthesized, 20,963 routed | `runs/top_placement.rst`, `runs/top_routed.rst` |
 | saturation ECO | at most 3% of engine cells | not started | |
 | sign-off | SIGNOFF PASS at both levels and flat | not signed off | `signoff/pending` |
 
@@ -61,33 +63,48 @@ The design is **not signed off**. What is closed:
   answered or shown equivalent (`runs/bench_and_mutants.rst`);
 * constraints by mode and level, which pass `signoff run --early` at both
   levels;
-* the top through detailed placement at WNS +9.5 ps with its five chains;
-* the engine through clock tree, global and detailed routing (no overflow,
-  no router marker), fill, extraction and GDS, with leaf-balanced clock
-  groups and SRAM repeaters (`runs/engine_clock_balance.rst`);
-* the flow's repair stage on the routed database (`flow/eco.tcl`) and the
-  top's back end (`make top-route`), whose clock trunks now keep their
-  shape through global routing (`runs/top_route.rst`);
-* the project's own checks: scan shift simulation (both levels, placed
-  netlists), four-state reset check in Icarus, passing-bus register count,
-  IR split and flat timing, each seen to fail once on a broken input.
+* the engine through clock tree, global and detailed routing (no
+  overflow, no router marker), fill, extraction and GDS, with its tree
+  buffers moved to their sinks, leaf-balanced clock groups, SRAM
+  repeaters and a port buffer for each scan enable tree. Its full
+  `signoff run` on the routed database (commit 9185014) passes 24 checks,
+  among them drc, lvs, equiv, rtl, gatesim, mutants, coverage, power and
+  ir (`runs/engine_tree_relocation.rst`);
+* the top through clock tree, global and detailed routing (no router
+  marker), fill, extraction and GDS with the engines merged
+  (`make top-route`, flow of commit f1867ab). Its `signoff run` on the
+  routed database, every check but drc, passes equiv, rtl, structure,
+  crossings, placement, grid, routing, power, lvs, corners, parasitics,
+  clocks, sdc, constrained and exceptions among others
+  (`runs/top_routed.rst`);
+* the flow's repair stage on the routed database (`flow/eco.tcl`), now
+  with a bound on the SLVT share;
+* the project's own checks: scan shift simulation (placed netlists of
+  both levels and routed netlists of both levels), four-state reset check
+  in Icarus, passing-bus register count, IR split and flat timing, each
+  seen to fail once on a broken input.
 
 What is open, each with its figure in `signoff/pending`:
 
-* the engine's routed timing: setup -232.2 ps and hold -72.1 ps at the
-  fast corner before repair. Leaf balancing cut the routed skew from 253.5
-  to 149.8 ps at typical, and the rest comes from two of the tree
-  builder's fifth-level buffers that stand 50 um from their leaves, on the
-  far side of a corr buffer SRAM (`runs/engine_clock_balance.rst`);
-* the repaired engine: the repair stage took setup to -106.0 ps at the
-  slow corner and hold to -7.3 ps at the fast corner on extracted
-  parasitics, with no router marker, but raised the SLVT share to 29.4%
-  (bar 28%), and its sign-off run has not been made;
-* the top's routing: at global route setup misses by 395.0 ps on
-  signal paths that the full spine sends round it, and the detailed
-  route, GDS and the top's sign-off run are still to come; the top's
-  figures so far rest on the views of the engine of commit 23bd526;
-* flat timing and the scan shift simulation of the routed netlists;
+* timing at both levels. The routed engine misses setup by 118.2 ps and
+  hold by 61.2 ps at the fast corner; its clock skew is 165.0 ps at the
+  slow corner once routed, against 50.3 ps at placement, and its port
+  registers spread by 50.5 ps (clocks check). The routed top misses setup
+  by 289.3 ps on the passing bus's detours along the spine and hold by
+  5.4 ps; flat timing reads -434.6 ps of setup and -25.2 ps of hold.
+  Slew misses remain at both levels (electrical);
+* the repair stage: on this engine its detailed route did not converge
+  (markers round the north-west corner of the south corr buffer SRAM),
+  so neither level has a repaired (`final`) database from this session;
+* the top's static drop, VDD 2.80% against its 2.4% share, and the IR
+  split (3.37% against 3%);
+* the top's gate-level simulation, which fails from the all-ones start on
+  an engine assertion that its RTL simulation of the engines arms before
+  reset (the RTL is frozen, and the assertion is not changed);
+* the top's check of the engine abstract (the placement abstract stays in
+  the top's database beside the routed one), its drc run, and its levels
+  check, since the top was routed on the views of the engine of commit
+  e3df552 and must be rerun on the current engine's;
 * the engine is about three times the planned size, so its outline is
   172.8 um square rather than 140 um, and the top 751.68 x 375.84 um
   rather than 620 x 310 um;
