@@ -218,6 +218,13 @@ corner against 287. Why the router stalled at that corner was not found
 in this run. The routed database is therefore the engine's sign-off
 database of this run (``-D stage=routed``).
 
+A second try rerouted only the nets whose pins had changed or moved
+(``ECO_REROUTE=changed``; repair then ran as before, 3,747 such nets).
+Twice the kernel killed it for lack of memory while other runs shared the
+machine, the second time 30% into the router's first pass, at 14.4 GB and
+7,248 markers so far. It was not judged, and the stage keeps its full
+reroute.
+
 Sign-off
 --------
 

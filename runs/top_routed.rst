@@ -118,7 +118,9 @@ minutes:
    macros, ir, slack, electrical, levels; not applicable: lock, frozen,
    antenna, rebuilt, faults, record; not run: drc
 
-structure and crossings passed. lock was not applicable only because the
+structure and crossings passed. During this run too the kernel killed a
+Yosys process for lack of memory (13.2 GB); every item of the run reports
+a result. lock was not applicable only because the
 run's checkout had no copy of the locked limits beside it. Its figures are
 the top's rows of ``runs/signoff.csv``.
 
