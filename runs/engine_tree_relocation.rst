@@ -256,5 +256,17 @@ was SIGNOFF FAIL:
   stitch stage (0.466 ns at typical); the clock gates' enable tree with
   its new port buffer is no longer among them.
 
+The same run again, with the pending list brought up to date and without
+``--record``, on six jobs in about 40 minutes (while other runs shared the
+machine):
+
+.. code-block:: text
+
+   SIGNOFF OPEN pucch_engine (not signed off): 26 passed; open: slack,
+   clocks, electrical; not applicable: frozen, antenna, rebuilt, levels,
+   faults
+
+Every miss is now on the pending list, and ir and record pass.
+
 The scan shift simulation (``scripts/scan_shift.py``) passed on the routed
 netlist: four chains of 1,882 and 1,883 flops, each flushed in order.

@@ -5,7 +5,8 @@ Routed top: detailed route, first sign-off run and flat timing
 placement, the clock tree, global and detailed routing to the routed
 database (``routed.*``: fill, DEF, netlist, SPEF and the GDS with the
 engines' layout merged). Detailed routing ended with no marker. The top's
-repair stage is recorded below. Figures are at the slow corner unless a
+repair stage had not finished its detailed route when this record was
+written. Figures are at the slow corner unless a
 row says otherwise.
 
 The run used the flow scripts of commit f1867ab; the top's own stage
@@ -48,6 +49,37 @@ Stages
      - extracted: setup -287.8 ps (898 endpoints, TNS -45,531 ps), hold
        -5.4 ps; at the fast corner setup -124.3 ps (36 endpoints) and hold
        -2.7 ps (37 endpoints)
+
+Repair stage
+------------
+
+``flow/eco.tcl`` on the routed top stopped twice before it repaired
+anything. Its slack report took the property of a whole list of paths,
+which fails where there is more than one path group (the top has one for
+each clock). Then its incremental global route ended with GRT-0116 on the
+few overflows that the top's full global route leaves to the detailed
+router. Both were fixed in commit f1867ab. The third run repaired on the
+global route of the changed nets and the extracted parasitics of the
+rest:
+
+.. code-block:: text
+
+   slack repaired slow setup: worst -210.4 ps, total -16977.3 ps, 533 endpoints
+   slack repaired slow hold: worst 12.4 ps, total 0.0 ps, 0 endpoints
+   slack repaired fast setup: worst -22.3 ps, total -22.3 ps, 1 endpoints
+   slack repaired fast hold: worst 10.0 ps, total 0.0 ps, 0 endpoints
+   cells: 20971 before, 22371 after, 1400 added, 0 removed, 78 resized,
+          146 swapped to another threshold voltage
+
+Its full detailed route on the kept guides was still running when this
+record was written. Markers after each pass, against 24,686, 4,045 and
+3,165 in the first three passes of the stage ``11_route``:
+
+.. code-block:: text
+
+   29386 8520 7039 3031 2123 1846 1641 1439 1321 1126 525 435
+
+So the top has no repaired (``final``) database from this session.
 
 Clock tree on extracted parasitics
 ----------------------------------

@@ -48,7 +48,7 @@ typical-only views.
 | engine size | about 26,000 cells (bar 78,000) | 76,421 synthesized, 85,320 routed | `runs/engine_synthesis.rst`, `runs/engine_tree_relocation.rst` |
 | top size | about 14,000 cells (bar 42,000) | 12,087 synthesized, 20,963 routed | `runs/top_placement.rst`, `runs/top_routed.rst` |
 | saturation ECO | at most 3% of engine cells | not started | |
-| sign-off | SIGNOFF PASS at both levels and flat | not signed off | `signoff/pending` |
+| sign-off | SIGNOFF PASS at both levels and flat | not signed off: engine SIGNOFF OPEN (slack, clocks, electrical) on its routed database; top SIGNOFF PARTIAL without drc (gatesim, macros, ir, slack, electrical, levels open) | `signoff/pending`, `runs/engine_tree_relocation.rst`, `runs/top_routed.rst` |
 
 ## Status
 
@@ -67,9 +67,10 @@ The design is **not signed off**. What is closed:
   overflow, no router marker), fill, extraction and GDS, with its tree
   buffers moved to their sinks, leaf-balanced clock groups, SRAM
   repeaters and a port buffer for each scan enable tree. Its full
-  `signoff run` on the routed database (commit 9185014) passes 24 checks,
-  among them drc, lvs, equiv, rtl, gatesim, mutants, coverage, power and
-  ir (`runs/engine_tree_relocation.rst`);
+  `signoff run` on the routed database (commit 9185014) ends in SIGNOFF
+  OPEN: 26 checks pass, among them drc, lvs, equiv, rtl, gatesim,
+  mutants, coverage, power, ir and record, and slack, clocks and
+  electrical are open (`runs/engine_tree_relocation.rst`);
 * the top through clock tree, global and detailed routing (no router
   marker), fill, extraction and GDS with the engines merged
   (`make top-route`, flow of commit f1867ab). Its `signoff run` on the
