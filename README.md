@@ -80,15 +80,16 @@ The design is **not signed off**. What is closed:
   (`runs/top_routed.rst`);
 * the flow's repair stage on the routed database (`flow/eco.tcl`), now
   with a bound on the SLVT share;
-* the project's own checks: scan shift simulation (placed netlists of
-  both levels and routed netlists of both levels), four-state reset check
-  in Icarus, passing-bus register count, IR split and flat timing, each
-  seen to fail once on a broken input.
+* the project's own checks are in place, each seen to fail once on a
+  broken input: scan shift simulation, which passes on the placed and the
+  routed netlists of both levels, four-state reset check in Icarus,
+  passing-bus register count, IR split and flat timing (the last two fail
+  on the design, see below).
 
 What is open, each with its figure in `signoff/pending`:
 
-* timing at both levels. The routed engine misses setup by 118.2 ps and
-  hold by 61.2 ps at the fast corner; its clock skew is 165.0 ps at the
+* timing at both levels. The routed engine misses setup by 118.2 ps at
+  the slow corner and hold by 61.2 ps at the fast corner; its clock skew is 165.0 ps at the
   slow corner once routed, against 50.3 ps at placement, and its port
   registers spread by 50.5 ps (clocks check). The routed top misses setup
   by 289.3 ps on the passing bus's detours along the spine and hold by
@@ -96,12 +97,14 @@ What is open, each with its figure in `signoff/pending`:
   Slew misses remain at both levels (electrical);
 * the repair stage: on this engine its detailed route did not converge
   (markers round the north-west corner of the south corr buffer SRAM),
+  and on the top it was still routing (435 markers after twelve passes),
   so neither level has a repaired (`final`) database from this session;
 * the top's static drop, VDD 2.80% against its 2.4% share, and the IR
   split (3.37% against 3%);
 * the top's gate-level simulation, which fails from the all-ones start on
-  an engine assertion that its RTL simulation of the engines arms before
-  reset (the RTL is frozen, and the assertion is not changed);
+  an engine assertion that the all-ones start appears to arm before reset
+  in the run's RTL simulation of the engines (the RTL is frozen, and the
+  assertion is not changed);
 * the top's check of the engine abstract (the placement abstract stays in
   the top's database beside the routed one), its drc run, and its levels
   check, since the top was routed on the views of the engine of commit
