@@ -77,7 +77,7 @@ record was written. Markers after each pass, against 24,686, 4,045 and
 
 .. code-block:: text
 
-   29386 8520 7039 3031 2123 1846 1641 1439 1321 1126 525 435
+   29386 8520 7039 3031 2123 1846 1641 1439 1321 1126 525 435 335
 
 So the top has no repaired (``final``) database from this session.
 

@@ -97,7 +97,7 @@ What is open, each with its figure in `signoff/pending`:
   Slew misses remain at both levels (electrical);
 * the repair stage: on this engine its detailed route did not converge
   (markers round the north-west corner of the south corr buffer SRAM),
-  and on the top it was still routing (435 markers after twelve passes),
+  and on the top it was still routing (335 markers after thirteen passes),
   so neither level has a repaired (`final`) database from this session;
 * the top's static drop, VDD 2.80% against its 2.4% share, and the IR
   split (3.37% against 3%);
