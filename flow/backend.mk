@@ -26,7 +26,8 @@ build/$1/routed.odb: build/$1/11_route.odb build/$1/hash/routed
 build/$1/routed.gds build/$1/routed.spef build/$1/routed.v build/$1/routed.def: build/$1/routed.odb
 
 build/$1/hash/final: FORCE $3
-	$$(call stage_hash,$1,final,flow/eco.tcl flow/write_routed.tcl $$(call common_inputs,$1) $3)
+	$$(call stage_hash,$1,final,flow/eco.tcl flow/write_routed.tcl flow/clock_balance.tcl \
+	    $$(call common_inputs,$1) $$(wildcard flow/$1/eco.tcl) $3)
 
 build/$1/final.odb: build/$1/routed.odb build/$1/hash/final
 	@rm -f $$@ build/$1/final.gds

@@ -9,6 +9,9 @@ if {$reroute ni {all changed}} {
     error "ECO_REROUTE must be all or changed, not $reroute"
 }
 
+# level settings of this stage (flow/LEVEL/eco.tcl)
+level_hook eco
+
 set step_start [clock seconds]
 proc step_done {name} {
     global step_start
@@ -133,6 +136,43 @@ foreach corner {slow fast} {
 }
 step_done global_route_start
 
+# Leaf balance on extracted parasitics (levels that set eco_clock_balance)
+# The clock stage balances the engine's tree on placement estimates. Once
+# routed, upper tree nets that cross an SRAM detour round it, since only M5,
+# the vertical layer, runs over the macros: clknet_5_23__leaf_clk took
+# 197.8 um for a span of 86.3 um, and the engine's routed skew was 165 ps at
+# the slow corner against 50 ps estimated. Early groups are delayed again
+# here from the extracted arrivals. The parasitics of each round are the
+# global route's for new nets and the extraction for every net it has.
+# The balance estimates the parasitics from the global route in each round,
+# so for its rounds each estimate is followed by the extraction again.
+if {[info exists eco_clock_balance] && $eco_clock_balance} {
+    source flow/clock_balance.tcl
+    rename estimate_parasitics eco_estimate_parasitics
+    proc estimate_parasitics {args} {
+        eco_estimate_parasitics {*}$args
+        foreach corner {slow fast} {
+            read_spef -corner $corner $::out/routed.spef
+        }
+    }
+    set clock_root [[[ord::get_db_block] findBTerm clk] getNet]
+    set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    puts "clock delay buffers on extracted parasitics: [clock_balance_leaves $clock_root $delay_master \
+        clock_route_delay 30.0 0.9 5.0 4 global_routing]"
+    rename estimate_parasitics {}
+    rename eco_estimate_parasitics estimate_parasitics
+    # The balance's edits leave the estimator a list of changed nets that an
+    # estimate from the global route keeps and repair then refuses (EST-0104);
+    # an estimate from placement clears it before the usual parasitics.
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+    foreach corner {slow fast} {
+        read_spef -corner $corner $out/routed.spef
+    }
+    report_corner_slack balanced
+    step_done clock_balance
+}
+
 repair_design -slew_margin 20 -cap_margin 20
 step_done repair_design
 
@@ -242,6 +282,40 @@ foreach inst [[ord::get_db_block] getInsts] {
         lappend locked $inst
     }
 }
+# New cells keep off the macros' edges, where the SRAMs' pins are: on the
+# engine, hold repair put 34 buffers on write-data pins into an 8 by 14 um
+# box at a corner of the south corr buffer SRAM, and the detailed route
+# oscillated there between 50 and 737 markers. A new cell within
+# macro_keep of a macro moves out to that distance; legalization then
+# places it among the locked cells.
+set macro_keep [ord::microns_to_dbu [expr {[info exists eco_macro_keep] ? $eco_macro_keep : 0.0}]]
+set kept 0
+if {$macro_keep > 0} {
+    set macro_boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $states_before [$inst getName]] || [physical_only $inst]
+            || [$inst getPlacementStatus] ne "PLACED"} continue
+        lassign [$inst getLocation] x y
+        foreach box $macro_boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x <= $x0 - $macro_keep || $x >= $x1 + $macro_keep || $y <= $y0 - $macro_keep || $y >= $y1 + $macro_keep} continue
+            set moves [list [list [expr {$x - ($x0 - $macro_keep)}] [expr {$x0 - $macro_keep}] $y] \
+                [list [expr {$x1 + $macro_keep - $x}] [expr {$x1 + $macro_keep}] $y] \
+                [list [expr {$y - ($y0 - $macro_keep)}] $x [expr {$y0 - $macro_keep}]] \
+                [list [expr {$y1 + $macro_keep - $y}] $x [expr {$y1 + $macro_keep}]]]
+            lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+            $inst setLocation $x $y
+            incr kept
+        }
+    }
+}
+puts "new cells moved off macro edges: $kept"
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -27,6 +27,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts "engines on the abstract of $engine_lef"
+# The placement abstract's library is dropped, so that the database holds one
+# master named pucch_engine: sign-off's macros check compares the abstract
+# found by that name with the engine's layout.
+foreach lib [[ord::get_db] getLibs] {
+    if {$lib ne [$routed_engine getLib] && [$lib findMaster pucch_engine] ne "NULL"} {
+        puts "dropped the placement abstract's library [$lib getName]"
+        odb::dbLib_destroy $lib
+    }
+}
 
 read_sdc $::env(SDC_FILE)
 source $kit/setRC.tcl

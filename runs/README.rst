@@ -101,6 +101,16 @@ is an estimate. The commit is the one whose files reproduce the run.
      - 0 router markers
      - 10,978
      - 85,320
+   * - :doc:`engine_extracted_balance`
+     - see record
+     - repaired (final), extracted, GDS; sign-off run
+     - -55.0
+     - -4,419
+     - -15.0
+     - 0
+     - 0 router markers; drc passed
+     - 11,077
+     - 87,779
    * - :doc:`top_route`
      - e3df552
      - global route; detailed route stopped

@@ -12,9 +12,9 @@ the ACK/NACK hypotheses, and decides at the descriptor's initial shift.
 
 The placed top, 751.68 x 375.84 um: eight engines in two rows, the top's
 cells in the spine between them, pins on the west, east and south edges
-(run `runs/top_placement.rst`). The routed engine, 172.8 um square, is in
-`runs/pictures/pucch_engine_routed.png` (run
-`runs/engine_tree_relocation.rst`, commit 9185014) and the routed top in
+(run `runs/top_placement.rst`). The repaired and routed engine, 172.8 um
+square, is in `runs/pictures/pucch_engine_routed.png` (run
+`runs/engine_extracted_balance.rst`) and the routed top in
 `runs/pictures/pucch_top_routed.png` (run `runs/top_routed.rst`, flow of
 commit f1867ab on the engine of commit e3df552).
 
@@ -29,23 +29,23 @@ typical-only views.
 
 | Target | Specification | Measured | Where |
 | --- | --- | --- | --- |
-| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | not met: engine routed WNS -118.2 ps (sign-off run); top routed WNS -289.3 ps before its repair stage (sign-off run); flat -434.6 ps | `runs/engine_tree_relocation.rst`, `runs/top_routed.rst` |
+| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | not met: engine final WNS -55.0 ps (sign-off run); top routed WNS -289.3 ps before its repair stage (sign-off run); flat -434.6 ps | `runs/engine_tree_relocation.rst`, `runs/top_routed.rst` |
 | register clock | 614.4 MHz, `clk` divided by two, synchronous | constrained as a generated clock; timed at top placement | `constraints/` |
 | scan shift | 200 MHz | shift-mode SDC at 5 ns at both levels; chains flushed in simulation on the placed netlists and the routed engine's | `constraints/`, `make scan-shift` |
 | uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
-| hold at SS and FF | met | not met: engine routed -52.7 ps at SS and -61.2 ps at FF; top routed -5.4 ps at SS and -2.7 ps at FF; flat -25.2 ps at SS at the engines' report outputs | `runs/engine_tree_relocation.rst`, `runs/top_routed.rst` |
+| hold at SS and FF | met | not met: engine final -13.5 ps at SS and -15.0 ps at FF; top routed -5.4 ps at SS and -2.7 ps at FF; flat -25.2 ps at SS at the engines' report outputs | `runs/engine_tree_relocation.rst`, `runs/top_routed.rst` |
 | detections per slot | 3,072 at least | 3,201 | bench `workload` |
 | PRB interval | 1,600 cycles at most | 1,537 | bench `workload` |
 | report latency | 2,560 cycles at most | 1,985 | bench `workload` |
 | passing bus | exactly three cycles | checked in every cycle of every bench run; three registers on every bit of the placed top (`make pass-bus-check`) | bench, `scripts/pass_bus_check.py` |
-| SLVT share | 28% of cells at most | engine 28.0% routed (23,849 of 85,320); the repair stage now holds it to 27.5%; top 12.8% routed | `runs/engine_tree_relocation.rst` |
+| SLVT share | 28% of cells at most | engine 27.5% final (24,137 of 87,773 counted by the repair stage); top 12.8% routed | `runs/engine_extracted_balance.rst` |
 | top outline | 2:1, long side east-west | 751.68 x 375.84 um, 2.000 | `runs/top_placement.rst` |
 | channels | 12 um at most | 11.52 um | `runs/top_placement.rst` |
-| engine utilization | 54% at the start | 53.6% at floorplan, 60% routed | `runs/engine_route.rst` |
+| engine utilization | 54% at the start | 53.6% at floorplan, 61% final | `runs/engine_route.rst`, `runs/engine_extracted_balance.rst` |
 | layers | engine M1-M5, top M1-M7, M8-M9 power | engine routed on M2-M5, top on M2-M7, both with no router marker | `runs/engine_tree_relocation.rst`, `runs/top_routed.rst` |
-| clock-pin slew | 60 ps at typical | engine registers 35.0 ps, top registers 38.1 ps routed; routed skew at typical 135.5 ps in the engine, 34.0 ps at the top | `runs/engine_tree_relocation.rst`, `runs/top_routed.rst` |
+| clock-pin slew | 60 ps at typical | engine registers 34.7 ps final, top registers 38.1 ps routed; skew at typical 67.9 ps in the final engine, 34.0 ps at the routed top | `runs/engine_tree_relocation.rst`, `runs/top_routed.rst` |
 | static IR drop | 3% per rail (0.6% engine, 2.4% top) | engine VDD 0.487%, VSS 0.578% (met); top VDD 2.80% (not met) | `runs/engine_tree_relocation.rst`, `runs/top_routed.rst` |
-| engine size | about 26,000 cells (bar 78,000) | 76,421 synthesized, 85,320 routed | `runs/engine_synthesis.rst`, `runs/engine_tree_relocation.rst` |
+| engine size | about 26,000 cells (bar 78,000) | 76,421 synthesized, 87,779 final | `runs/engine_synthesis.rst`, `runs/engine_tree_relocation.rst` |
 | top size | about 14,000 cells (bar 42,000) | 12,087 synthesized, 20,963 routed | `runs/top_placement.rst`, `runs/top_routed.rst` |
 | saturation ECO | at most 3% of engine cells | not started | |
 | sign-off | SIGNOFF PASS at both levels and flat | not signed off: engine SIGNOFF OPEN (slack, clocks, electrical) on its routed database; top SIGNOFF PARTIAL without drc (gatesim, macros, ir, slack, electrical, levels open) | `signoff/pending`, `runs/engine_tree_relocation.rst`, `runs/top_routed.rst` |
