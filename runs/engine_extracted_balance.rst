@@ -205,7 +205,8 @@ Sign-off
 open, and clocks failed. The clocks check failed only on its pending row:
 nothing failed under it any longer (the port registers' spread, 50.5 ps
 against 40.7 ps on the routed database, is now within the bar), and the
-row was removed. Passed among others: drc (65 of 324 windows drawn), lvs,
+row was removed; ``signoff run signoff/pucch_engine.toml --only clocks``
+then passed all 10 of its items (812 s). Passed among others: drc (65 of 324 windows drawn), lvs,
 equiv, rtl, gatesim, bench, mutants, coverage, power, ir, placement, grid
 and routing. The figures are in ``runs/signoff.csv``.
 

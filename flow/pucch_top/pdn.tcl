@@ -57,12 +57,18 @@ add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 
   -pitch $m9_pitch -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+# The via stacks from M5 to M8 hold seven rows of cuts. With a row for every
+# 0.078 um of the 1.6 um M8 strap, their M6 pieces stood 1.54 um tall (the
+# deck's M6.W.2 allows 0.64 um on the horizontal M6), and the top and bottom
+# V7 cuts had no M7 around them (V7.M7.EN.1 wants 11 nm on two opposite
+# sides). Seven rows give 0.52 um of M6, and the M6 to M7 via then reaches
+# 11 nm past the V7 cuts above and below.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # engine feeds
 define_pdn_grid -name engine -macro -cells pucch_engine -voltage_domains CORE
-add_pdn_connect -grid engine -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid engine -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
 
 # M5 keep-out
 # pdngen cuts straps only at obstructions, so M5 is blocked outside the
