@@ -102,7 +102,7 @@ is an estimate. The commit is the one whose files reproduce the run.
      - 10,978
      - 85,320
    * - :doc:`engine_extracted_balance`
-     - see record
+     - 99c0cca
      - repaired (final), extracted, GDS; sign-off run
      - -55.0
      - -4,419
@@ -131,6 +131,16 @@ is an estimate. The commit is the one whose files reproduce the run.
      - 0 router markers
      - 3,474
      - 20,963
+   * - :doc:`top_final_engine`
+     - d03da13
+     - routed, extracted, GDS; sign-off run
+     - -212.4
+     - -27,230
+     - -15.7
+     - 0
+     - 0 router markers
+     - see record
+     - 20,642
    * - :doc:`rtl_freeze`
      - fdbfc44
      - RTL freeze

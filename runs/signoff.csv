@@ -17,15 +17,15 @@ pucch_engine,wire_length_um,504630
 pucch_top,bench_detections_per_slot,3201
 pucch_top,bench_prb_interval_cycles,1537
 pucch_top,bench_report_latency_cycles,1985
-pucch_top,cell_area_um2,3473.51
+pucch_top,cell_area_um2,3441.51
 pucch_top,core_area_um2,282511
 pucch_top,die_area_um2,282511
 pucch_top,excepted_endpoints,0
 pucch_top,exceptions,1
-pucch_top,hold_slack_ns,-0.005401
+pucch_top,hold_slack_ns,-0.015675
 pucch_top,period_ns,0.8138
-pucch_top,power_mw,39.8548
-pucch_top,setup_slack_ns,-0.289335
+pucch_top,power_mw,562.83
+pucch_top,setup_slack_ns,-0.212382
 pucch_top,synth_cells,12087
-pucch_top,timed_endpoints,23204
-pucch_top,wire_length_um,806605
+pucch_top,timed_endpoints,23198
+pucch_top,wire_length_um,756952

@@ -101,9 +101,13 @@ levels check reads, is the one of :doc:`engine_extracted_balance`.
 * Passed: size, structure, design, equiv, crossings, bench, placement,
   grid, corners, parasitics, coverage, power, routing, exceptions,
   clocks, constrained, sdc, rtl, lvs and mutants among others.
-* macros: passed on every item; it failed only on its pending row, which
-  said that the placement abstract stood in the database, and the row was
-  removed.
+* macros and drc: passed on every item, and failed only on their pending
+  rows (the placement abstract in the database; the via stacks' drc
+  rules), which were removed. drc drew 578 of the die's 2,888 windows
+  (3,296 s); 268,312 markers lie in 15 rules that stock blocks break too
+  and are not judged.
+* Verdict: SIGNOFF FAIL on those two stale rows; with them removed, the
+  open checks are gatesim, ir, slack, electrical and levels.
 * slack: setup -212.4 ps at SS in func (633 of 8,983 endpoints, 27.2 ns
   in all, ``pass_in_data[313]`` into ``u_pass_west/out_data[313]_reg``),
   -84.4 ps at TT, -11.0 ps at FF; output setup -52.8 ps at SS
@@ -117,6 +121,10 @@ levels check reads, is the one of :doc:`engine_extracted_balance`.
 * gatesim: every test fails from the all-ones start on the
   ``double_credit`` assertion of the engines' decision units, as in
   :doc:`top_routed`.
+* levels: open, since the engine's own run on the merged layout is not
+  SIGNOFF PASS. With the engine's run found, the top's power counts the
+  eight engines: 562.8 mW in all (39.9 mW in :doc:`top_routed`, which
+  did not find it).
 
 Own checks
 ----------
@@ -140,3 +148,5 @@ Own checks
   own run reads through the engine's views (-1.4 ps at SS, -15.7 ps at
   FF). Flat timing of :doc:`top_routed` read -434.6 ps of setup and
   -25.2 ps of hold.
+* IR split (``scripts/ir_split.py`` on the two sign-off runs): IR SPLIT
+  FAIL, engine 0.578% plus top 3.384% is 3.962% against 3% a rail.

@@ -72,7 +72,8 @@ boundary leaves 18 nm (V5, V6, V7) or 3 nm (V1) wide, by their
 coordinates. The AUX rules are among the 15 that stock blocks break too
 and that sign-off does not judge. The clips hold the grid and the
 engines' abstracts only, with no signal routing, so this is not sign-off's
-drc: the next routed top has to be judged again.
+drc. Sign-off's drc on the top routed with the change
+(:doc:`top_final_engine`, 578 windows drawn) then passed every item.
 
 The stacks carry seven cuts a layer instead of about twenty, so their
 resistance is about three times what it was. Sign-off's ir on the top

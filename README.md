@@ -14,9 +14,9 @@ The placed top, 751.68 x 375.84 um: eight engines in two rows, the top's
 cells in the spine between them, pins on the west, east and south edges
 (run `runs/top_placement.rst`). The repaired and routed engine, 172.8 um
 square, is in `runs/pictures/pucch_engine_routed.png` (run
-`runs/engine_extracted_balance.rst`) and the routed top in
-`runs/pictures/pucch_top_routed.png` (run `runs/top_routed.rst`, flow of
-commit f1867ab on the engine of commit e3df552).
+`runs/engine_extracted_balance.rst`, commit 99c0cca) and the routed top
+on that engine in `runs/pictures/pucch_top_routed.png` (run
+`runs/top_final_engine.rst`, commit d03da13).
 
 ## Targets and results
 
@@ -29,26 +29,26 @@ typical-only views.
 
 | Target | Specification | Measured | Where |
 | --- | --- | --- | --- |
-| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | not met: engine final WNS -55.0 ps (sign-off run); top routed WNS -289.3 ps before its repair stage (sign-off run); flat -434.6 ps | `runs/engine_tree_relocation.rst`, `runs/top_routed.rst` |
+| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | not met: engine final WNS -55.0 ps; top routed WNS -212.4 ps before its repair stage; flat -229.9 ps (all sign-off or flat runs on extracted parasitics) | `runs/engine_extracted_balance.rst`, `runs/top_final_engine.rst` |
 | register clock | 614.4 MHz, `clk` divided by two, synchronous | constrained as a generated clock; timed at top placement | `constraints/` |
-| scan shift | 200 MHz | shift-mode SDC at 5 ns at both levels; chains flushed in simulation on the placed netlists and the routed engine's | `constraints/`, `make scan-shift` |
+| scan shift | 200 MHz | shift-mode SDC at 5 ns at both levels; chains flushed in simulation on the placed netlists, the final engine's and the routed top's | `constraints/`, `make scan-shift`, `runs/engine_extracted_balance.rst`, `runs/top_final_engine.rst` |
 | uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
-| hold at SS and FF | met | not met: engine final -13.5 ps at SS and -15.0 ps at FF; top routed -5.4 ps at SS and -2.7 ps at FF; flat -25.2 ps at SS at the engines' report outputs | `runs/engine_tree_relocation.rst`, `runs/top_routed.rst` |
+| hold at SS and FF | met | not met: engine final -13.5 ps at SS and -15.0 ps at FF; top routed -1.4 ps at SS and -15.7 ps at FF; flat -22.8 ps at SS and -27.1 ps at FF at the engines' report outputs | `runs/engine_extracted_balance.rst`, `runs/top_final_engine.rst` |
 | detections per slot | 3,072 at least | 3,201 | bench `workload` |
 | PRB interval | 1,600 cycles at most | 1,537 | bench `workload` |
 | report latency | 2,560 cycles at most | 1,985 | bench `workload` |
 | passing bus | exactly three cycles | checked in every cycle of every bench run; three registers on every bit of the placed top (`make pass-bus-check`) | bench, `scripts/pass_bus_check.py` |
-| SLVT share | 28% of cells at most | engine 27.5% final (24,137 of 87,773 counted by the repair stage); top 12.8% routed | `runs/engine_extracted_balance.rst` |
+| SLVT share | 28% of cells at most | engine 27.5% final (24,137 of 87,773 counted by the repair stage); top 13.1% routed (2,696 of 20,634) | `runs/engine_extracted_balance.rst`, `scripts/vt_mix.py` |
 | top outline | 2:1, long side east-west | 751.68 x 375.84 um, 2.000 | `runs/top_placement.rst` |
 | channels | 12 um at most | 11.52 um | `runs/top_placement.rst` |
 | engine utilization | 54% at the start | 53.6% at floorplan, 61% final | `runs/engine_route.rst`, `runs/engine_extracted_balance.rst` |
-| layers | engine M1-M5, top M1-M7, M8-M9 power | engine routed on M2-M5, top on M2-M7, both with no router marker | `runs/engine_tree_relocation.rst`, `runs/top_routed.rst` |
-| clock-pin slew | 60 ps at typical | engine registers 34.7 ps final, top registers 38.1 ps routed; skew at typical 67.9 ps in the final engine, 34.0 ps at the routed top | `runs/engine_tree_relocation.rst`, `runs/top_routed.rst` |
-| static IR drop | 3% per rail (0.6% engine, 2.4% top) | engine VDD 0.487%, VSS 0.578% (met); top VDD 2.80% (not met) | `runs/engine_tree_relocation.rst`, `runs/top_routed.rst` |
-| engine size | about 26,000 cells (bar 78,000) | 76,421 synthesized, 87,779 final | `runs/engine_synthesis.rst`, `runs/engine_tree_relocation.rst` |
-| top size | about 14,000 cells (bar 42,000) | 12,087 synthesized, 20,963 routed | `runs/top_placement.rst`, `runs/top_routed.rst` |
+| layers | engine M1-M5, top M1-M7, M8-M9 power | engine routed on M2-M5, top on M2-M7, both with no router marker | `runs/engine_extracted_balance.rst`, `runs/top_final_engine.rst` |
+| clock-pin slew | 60 ps at typical | engine registers 34.7 ps final, top registers 39.2 ps routed; skew at typical 67.9 ps in the final engine, 32.1 ps at the routed top | `runs/engine_extracted_balance.rst`, `runs/top_final_engine.rst` |
+| static IR drop | 3% per rail (0.6% engine, 2.4% top) | engine VDD 0.487%, VSS 0.578% (met); top VDD 3.03%, VSS 3.38% (not met) | `runs/engine_extracted_balance.rst`, `runs/top_final_engine.rst` |
+| engine size | about 26,000 cells (bar 78,000) | 76,421 synthesized, 87,779 final | `runs/engine_synthesis.rst`, `runs/engine_extracted_balance.rst` |
+| top size | about 14,000 cells (bar 42,000) | 12,087 synthesized, 20,642 routed | `runs/top_placement.rst`, `runs/top_final_engine.rst` |
 | saturation ECO | at most 3% of engine cells | not started | |
-| sign-off | SIGNOFF PASS at both levels and flat | not signed off: engine SIGNOFF OPEN (slack, clocks, electrical) on its routed database; top SIGNOFF PARTIAL without drc (gatesim, macros, ir, slack, electrical, levels open) | `signoff/pending`, `runs/engine_tree_relocation.rst`, `runs/top_routed.rst` |
+| sign-off | SIGNOFF PASS at both levels and flat | not signed off: engine final slack and electrical open; top routed gatesim, ir, slack, electrical and levels open; flat timing fails | `signoff/pending`, `runs/engine_extracted_balance.rst`, `runs/top_final_engine.rst` |
 
 ## Status
 
@@ -60,55 +60,58 @@ The design is **not signed off**. What is closed:
   all bench runs pass at both levels, coverage is 97.8% of lines and
   98.4% of branches in the engine and 98.4% and 98.8% in the top with no
   exclusion, and the mutation runs meet their bars, with every survivor
-  answered or shown equivalent (`runs/bench_and_mutants.rst`);
+  of those runs answered or shown equivalent (`runs/bench_and_mutants.rst`);
+  the final engine's sign-off run left one further survivor, a reset of
+  the decision unit's `only_level` register, argued but not shown
+  equivalent (`runs/engine_extracted_balance.rst`);
 * constraints by mode and level, which pass `signoff run --early` at both
   levels;
-* the engine through clock tree, global and detailed routing (no
-  overflow, no router marker), fill, extraction and GDS, with its tree
-  buffers moved to their sinks, leaf-balanced clock groups, SRAM
-  repeaters and a port buffer for each scan enable tree. Its full
-  `signoff run` on the routed database (commit 9185014) ends in SIGNOFF
-  OPEN: 26 checks pass, among them drc, lvs, equiv, rtl, gatesim,
-  mutants, coverage, power, ir and record, and slack, clocks and
-  electrical are open (`runs/engine_tree_relocation.rst`);
-* the top through clock tree, global and detailed routing (no router
-  marker), fill, extraction and GDS with the engines merged
-  (`make top-route`, flow of commit f1867ab). Its `signoff run` on the
-  routed database, every check but drc, passes equiv, rtl, structure,
-  crossings, placement, grid, routing, power, lvs, corners, parasitics,
-  clocks, sdc, constrained and exceptions among others
-  (`runs/top_routed.rst`);
-* the flow's repair stage on the routed database (`flow/eco.tcl`), now
-  with a bound on the SLVT share;
+* the engine through clock tree, global and detailed routing, fill,
+  extraction and GDS, and through the repair stage (`flow/eco.tcl`), which
+  balances the clock tree's leaf groups again on the extracted parasitics,
+  repairs on the global route, holds SLVT at 27.5% and routes again with
+  no marker (`final.*`, commit 99c0cca). Its full `signoff run` on the
+  final database passes 25 checks, among them drc, lvs, equiv, rtl,
+  gatesim, bench, mutants, coverage, power, ir, placement, grid, routing
+  and, once a stale pending row was removed, clocks; slack and electrical
+  are open (`runs/engine_extracted_balance.rst`);
+* the top rebuilt from synthesis on the final engine's views, through
+  clock tree, global route (no overflow), detailed route (no marker),
+  fill, extraction and GDS with the engines merged, with a grid whose via
+  stacks now pass drc (commit d03da13). Its full `signoff run` on the
+  routed database passes drc, macros, lvs, equiv, rtl, crossings, grid,
+  routing, power, clocks, sdc, constrained, exceptions, bench, coverage
+  and mutants among others (`runs/top_final_engine.rst`,
+  `runs/top_pdn_via_stacks.rst`);
 * the project's own checks are in place, each seen to fail once on a
-  broken input: scan shift simulation, which passes on the placed and the
-  routed netlists of both levels, four-state reset check in Icarus,
-  passing-bus register count, IR split and flat timing (the last two fail
-  on the design, see below).
+  broken input: scan shift simulation, which passes on the placed
+  netlists of both levels, the final engine's and the routed top's,
+  four-state reset check in Icarus, passing-bus register count, IR split
+  and flat timing (the last two fail on the design, see below).
 
 What is open, each with its figure in `signoff/pending`:
 
-* timing at both levels. The routed engine misses setup by 118.2 ps at
-  the slow corner and hold by 61.2 ps at the fast corner; its clock skew is 165.0 ps at the
-  slow corner once routed, against 50.3 ps at placement, and its port
-  registers spread by 50.5 ps (clocks check). The routed top misses setup
-  by 289.3 ps on the passing bus's detours along the spine and hold by
-  5.4 ps; flat timing reads -434.6 ps of setup and -25.2 ps of hold.
-  Slew misses remain at both levels (electrical);
-* the repair stage: on this engine its detailed route did not converge
-  (markers round the north-west corner of the south corr buffer SRAM),
-  and on the top it was still routing (335 markers after thirteen passes),
-  so neither level has a repaired (`final`) database from this session;
-* the top's static drop, VDD 2.80% against its 2.4% share, and the IR
-  split (3.37% against 3%);
+* timing at both levels. The final engine misses setup by 55.0 ps at the
+  slow corner and hold by 15.0 ps at the fast corner; its repair reached
+  -6.7 ps and met hold on the global route's estimates, and the reroute of
+  every net, the clock's too, took the rest back. The routed top misses
+  setup by 212.4 ps on the passing bus into the west station and hold by
+  15.7 ps at the engines' report outputs, where the routed tree leads the
+  engines' clk pins 6 to 8 ps beyond their insertion at FF; flat timing
+  reads -229.9 ps of setup (reset into an engine) and -27.1 ps of hold.
+  Slew misses remain at both levels (electrical), in the engine mostly on
+  the scan enable trees, which the flow's functional SDC holds constant;
+* the top's repair stage (`final`) was not run on this top, so the top's
+  figures are before repair;
+* the top's static drop, VDD 3.03% and VSS 3.38% against its 2.4% share,
+  higher than before the via stacks were shortened, and the IR split
+  (3.96% against 3% a rail);
 * the top's gate-level simulation, which fails from the all-ones start on
   an engine assertion that the all-ones start appears to arm before reset
   in the run's RTL simulation of the engines (the RTL is frozen, and the
   assertion is not changed);
-* the top's check of the engine abstract (the placement abstract stays in
-  the top's database beside the routed one), its drc run, and its levels
-  check, since the top was routed on the views of the engine of commit
-  e3df552 and must be rerun on the current engine's;
+* the top's levels check, open while the engine's own run is not SIGNOFF
+  PASS;
 * the engine is about three times the planned size, so its outline is
   172.8 um square rather than 140 um, and the top 751.68 x 375.84 um
   rather than 620 x 310 um;
