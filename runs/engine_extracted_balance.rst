@@ -218,6 +218,9 @@ and routing. The figures are in ``runs/signoff.csv``.
   enable tree, and 16 data pins at 0.325 to 0.357 ns. The repair stage
   reads the functional SDC, which holds scan_en by case analysis, so its
   repair does not see the enable trees.
+* ir: passed, VDD 0.487% (3.41 mV) and VSS 0.578% (4.05 mV), both at
+  the east metric RAM, with the top's 1,008 via-stack points of each net
+  as sources.
 * mutants: passed, with three survivors: a bit of the metric saturation
   constant (unreachable, as in :doc:`bench_and_mutants`), the decision's
   report push stuck at 1 in the head's load condition (argued equivalent
