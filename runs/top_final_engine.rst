@@ -150,3 +150,26 @@ Own checks
   -25.2 ps of hold.
 * IR split (``scripts/ir_split.py`` on the two sign-off runs): IR SPLIT
   FAIL, engine 0.578% plus top 3.384% is 3.962% against 3% a rail.
+
+Repair stage of this top: unfinished
+------------------------------------
+
+``make build/pucch_top/final.odb`` (``eco.tcl``, eight threads) on this
+routed top:
+
+.. code-block:: text
+
+   slack before slow setup: worst -210.6 ps, total -27837.6 ps, 709 endpoints
+   slack before fast hold: worst -15.7 ps, total -2087.3 ps, 358 endpoints
+   slack repaired slow setup: worst -171.5 ps, total -7959.5 ps, 315 endpoints
+   slack repaired slow hold: worst 29.5 ps, total 0.0 ps, 0 endpoints
+   slack repaired fast hold: worst 10.0 ps, total 0.0 ps, 0 endpoints
+   cells: 20642 before, 22240 after, 1598 added, 0 removed, 60 resized, 139 swapped to another threshold voltage
+
+Its detailed route went from 19,456 markers to 613 in ten passes (about
+50 minutes) and was still running when this record was written, so no
+``final`` database of this top exists. The report after five passes
+placed every one of its 881 markers in the spine at x 300 to 400 um,
+y 175 to 200 um (792 of them at x 350 to 400 um), mostly shorts and
+end-of-line keep-outs on M2 to M4, where the repair's new cells join the
+densest part of the spine's logic.
