@@ -101,8 +101,10 @@ What is open, each with its figure in `signoff/pending`:
   reads -229.9 ps of setup (reset into an engine) and -27.1 ps of hold.
   Slew misses remain at both levels (electrical), in the engine mostly on
   the scan enable trees, which the flow's functional SDC holds constant;
-* the top's repair stage (`final`) was not run on this top, so the top's
-  figures are before repair;
+* the top's repair stage (`final`): on this top it reached -171.5 ps of
+  setup with hold met on the global route's estimates, but its detailed
+  route had not converged at landing (613 markers after ten passes, all
+  in the spine's centre), so the top's figures are before repair;
 * the top's static drop, VDD 3.03% and VSS 3.38% against its 2.4% share,
   higher than before the via stacks were shortened, and the IR split
   (3.96% against 3% a rail);
