@@ -167,8 +167,8 @@ routed top:
    cells: 20642 before, 22240 after, 1598 added, 0 removed, 60 resized, 139 swapped to another threshold voltage
 
 Its detailed route went from 19,456 markers to 613 in ten passes (about
-50 minutes) and was still running when this record was written, so no
-``final`` database of this top exists. The report after five passes
+50 minutes) and was stopped there at landing, so no ``final`` database of
+this top exists. The report after five passes
 placed every one of its 881 markers in the spine at x 300 to 400 um,
 y 175 to 200 um (792 of them at x 350 to 400 um), mostly shorts and
 end-of-line keep-outs on M2 to M4, where the repair's new cells join the
