@@ -11,9 +11,9 @@ $(eval $(call stage_rules,pucch_engine,9_cts,8_dpl.odb))
 $(eval $(call stage_rules,pucch_engine,10_grt,9_cts.odb))
 $(eval $(call stage_rules,pucch_engine,11_route,10_grt.odb))
 
-# fill, extraction, netlist, DEF and GDS of the routed database, then its
-# repair on the extracted parasitics, written out in the same way as
-# final.odb, .def, .v, .spef and .gds
+# fill, extraction, netlist, DEF and GDS of the routed database, then two
+# rounds of repair on extracted parasitics, each written out in the same way:
+# repaired.* from the routed database, and final.* from the repaired one
 # $(call finish_rules,LEVEL,ENVIRONMENT,INPUTS)
 define finish_rules
 build/$1/hash/routed: FORCE $3
@@ -25,13 +25,24 @@ build/$1/routed.odb: build/$1/11_route.odb build/$1/hash/routed
 
 build/$1/routed.gds build/$1/routed.spef build/$1/routed.v build/$1/routed.def: build/$1/routed.odb
 
+build/$1/hash/repaired: FORCE $3
+	$$(call stage_hash,$1,repaired,flow/eco.tcl flow/write_routed.tcl flow/clock_balance.tcl \
+	    $$(call common_inputs,$1) $$(wildcard flow/$1/eco.tcl) $3)
+
+build/$1/repaired.odb: build/$1/routed.odb build/$1/hash/repaired
+	@rm -f $$@ build/$1/repaired.gds
+	$$(call run_stage,$1,eco,env $2 ECO_INPUT=routed ECO_OUTPUT=repaired ECO_ROUND=1 $(OPENROAD) flow/eco.tcl)
+
+build/$1/repaired.gds build/$1/repaired.spef build/$1/repaired.v build/$1/repaired.def: build/$1/repaired.odb
+
 build/$1/hash/final: FORCE $3
 	$$(call stage_hash,$1,final,flow/eco.tcl flow/write_routed.tcl flow/clock_balance.tcl \
 	    $$(call common_inputs,$1) $$(wildcard flow/$1/eco.tcl) $3)
 
-build/$1/final.odb: build/$1/routed.odb build/$1/hash/final
+build/$1/final.odb: build/$1/repaired.odb build/$1/hash/final
 	@rm -f $$@ build/$1/final.gds
-	$$(call run_stage,$1,eco,env $2 $(OPENROAD) flow/eco.tcl)
+	$$(call run_stage,$1,eco_final,env $2 ECO_INPUT=repaired ECO_OUTPUT=final ECO_ROUND=2 ECO_REROUTE=signal \
+	    $(OPENROAD) flow/eco.tcl)
 
 build/$1/final.gds build/$1/final.spef build/$1/final.v build/$1/final.def: build/$1/final.odb
 endef

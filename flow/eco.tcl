@@ -3,14 +3,28 @@ if {[info exists ::env(BUILD_DIR)]} {
     set out $::env(BUILD_DIR)
 }
 
-# wires destroyed ahead of the detailed route: all, or those of changed nets
-set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "all"}]
-if {$reroute ni {all changed}} {
-    error "ECO_REROUTE must be all or changed, not $reroute"
+proc env_or {name default} {
+    expr {[info exists ::env($name)] ? $::env($name) : $default}
 }
+
+# A repair round reads a routed database and its extraction (ECO_INPUT) and
+# writes the repaired one (ECO_OUTPUT). The first round starts from the
+# routed database, the second from the first round's result, so that it
+# repairs on the parasitics of the wires that the first round routed.
+set eco_input [env_or ECO_INPUT routed]
+set eco_round [env_or ECO_ROUND 1]
+set result [env_or ECO_OUTPUT final]
 
 # level settings of this stage (flow/LEVEL/eco.tcl)
 level_hook eco
+
+# wires destroyed ahead of the detailed route: all, or every signal net's
+# and those of changed clock nets (ECO_REROUTE, else the level's
+# eco_reroute)
+set reroute [env_or ECO_REROUTE [expr {[info exists eco_reroute] ? $eco_reroute : "all"}]]
+if {$reroute ni {all signal}} {
+    error "ECO_REROUTE must be all or signal, not $reroute"
+}
 
 set step_start [clock seconds]
 proc step_done {name} {
@@ -104,9 +118,9 @@ foreach corner {slow fast} {
         read_liberty -corner $corner [string map [list CORNER $corner] $lib]
     }
 }
-read_db $out/routed.odb
+read_db $out/$eco_input.odb
 foreach corner {slow fast} {
-    read_spef -corner $corner $out/routed.spef
+    read_spef -corner $corner $out/$eco_input.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -125,14 +139,30 @@ set states_before [instance_states]
 set connections_before [net_connections]
 step_done record
 
-# Repair runs inside an incremental global route, so that every net it
-# changes is rerouted and timed on its new route. The estimate from the
-# global route makes that the resizer's source of parasitics, and the SPEF
-# read again puts the extracted values back on every net until it changes.
-global_route -start_incremental
-estimate_parasitics -global_routing
+# A functional change (ECO_PATCH) is made once the starting state is
+# recorded, so that its cells count as new and its nets as changed.
+if {[info exists ::env(ECO_PATCH)]} {
+    source $::env(ECO_PATCH)
+    step_done patch
+}
+
+# In the first round, repair runs inside an incremental global route, so
+# that every net it changes is rerouted and timed on its new route. The
+# estimate from the global route makes that the resizer's source of
+# parasitics, and the SPEF read again puts the extracted values back on
+# every net until it changes. The guides that a repaired database keeps
+# do not serve a second incremental route (RSZ-0074, a route that reaches
+# one pin of two), so a later round estimates changed nets from placement
+# and routes them globally once the cells are placed.
+if {![info exists eco_parasitics]} {
+    set eco_parasitics [expr {$eco_input eq "routed" ? "global_routing" : "placement"}]
+}
+if {$eco_parasitics eq "global_routing"} {
+    global_route -start_incremental
+}
+estimate_parasitics -$eco_parasitics
 foreach corner {slow fast} {
-    read_spef -corner $corner $out/routed.spef
+    read_spef -corner $corner $out/$eco_input.spef
 }
 step_done global_route_start
 
@@ -152,28 +182,51 @@ if {[info exists eco_clock_balance] && $eco_clock_balance} {
     proc estimate_parasitics {args} {
         eco_estimate_parasitics {*}$args
         foreach corner {slow fast} {
-            read_spef -corner $corner $::out/routed.spef
+            read_spef -corner $corner $::out/$::eco_input.spef
         }
     }
     set clock_root [[[ord::get_db_block] findBTerm clk] getNet]
     set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set delay_prefix [expr {$eco_round == 1 ? "clock_route_delay" : "clock_route_delay_round$eco_round"}]
     puts "clock delay buffers on extracted parasitics: [clock_balance_leaves $clock_root $delay_master \
-        clock_route_delay 30.0 0.9 5.0 4 global_routing]"
+        $delay_prefix 30.0 0.9 5.0 4 $eco_parasitics]"
     rename estimate_parasitics {}
     rename eco_estimate_parasitics estimate_parasitics
     # The balance's edits leave the estimator a list of changed nets that an
     # estimate from the global route keeps and repair then refuses (EST-0104);
     # an estimate from placement clears it before the usual parasitics.
     estimate_parasitics -placement
-    estimate_parasitics -global_routing
+    estimate_parasitics -$eco_parasitics
     foreach corner {slow fast} {
-        read_spef -corner $corner $out/routed.spef
+        read_spef -corner $corner $out/$eco_input.spef
     }
     report_corner_slack balanced
     step_done clock_balance
 }
 
+# Balance of a level's own (levels that define eco_level_balance)
+if {[llength [info procs ::eco_level_balance]]} {
+    puts "level balance cells: [eco_level_balance]"
+    estimate_parasitics -placement
+    estimate_parasitics -$eco_parasitics
+    foreach corner {slow fast} {
+        read_spef -corner $corner $out/$eco_input.spef
+    }
+    report_corner_slack level_balanced
+    step_done level_balance
+}
+
+# The functional SDC holds scan_en low by case analysis, which leaves its
+# nets without a transition, so the slew repair would not see the scan
+# enable trees. The hold is lifted for this repair alone.
+set held_ports [get_ports -quiet scan_en]
+if {[llength $held_ports]} {
+    unset_case_analysis $held_ports
+}
 repair_design -slew_margin 20 -cap_margin 20
+if {[llength $held_ports]} {
+    set_case_analysis 0 $held_ports
+}
 step_done repair_design
 
 # The margins cover the change from a global route to the detailed route on
@@ -182,7 +235,10 @@ step_done repair_design
 # alone and then swaps threshold voltages over every failing endpoint,
 # because each move is rerouted at once and a full pass over the failing
 # endpoints would take hours.
-repair_timing -setup -setup_margin 10 -repair_tns 0
+# A level may repair a share of the failing endpoints (eco_repair_tns, in
+# percent) where its nets are few enough.
+set repair_tns [expr {[info exists eco_repair_tns] ? $eco_repair_tns : 0}]
+repair_timing -setup -setup_margin 10 -repair_tns $repair_tns
 step_done repair_setup
 
 repair_timing -hold -hold_margin 10
@@ -353,11 +409,13 @@ puts "cells: [dict size $states_before] before, [dict size $states_after] after,
     $removed removed, $resized resized, $swapped swapped to another threshold voltage"
 
 # The old wire of a net whose pins changed or moved no longer reaches them,
-# so it is destroyed and the net is routed afresh. On the engine, a route of
-# those nets alone converged far more slowly than a full route, and stopped
-# on a pin of an untouched net without an access point (DRT-1231). Every
-# wire is therefore destroyed unless ECO_REROUTE is "changed", and the
-# global route's guides are kept.
+# so it is destroyed and the net is routed afresh, on the global route's
+# guides. ECO_REROUTE "all" destroys every wire. "signal" keeps the wires
+# of the clock nets that the round left as they were, so that the tree's
+# extracted delays hold after the route. A route of the changed nets alone
+# stopped on both levels at a pin of an untouched register without an
+# access point (DRT-1231, a scan enable pin), and a second detailed route
+# in the same session then kept 2,287 markers through 50 passes.
 set connections_after [net_connections]
 set changed 0
 set destroyed 0
@@ -376,7 +434,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
     incr changed $touched
     set wire [$net getWire]
-    if {($touched || $reroute eq "all") && $wire ne "NULL"} {
+    if {($touched || $reroute eq "all" || [$net getSigType] ne "CLOCK") && $wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr destroyed
     }
@@ -385,22 +443,40 @@ puts "nets whose pins changed or moved: $changed, wires destroyed: $destroyed"
 step_done wires
 
 # The top's full global route ends with a few overflows on M6 that the
-# detailed router clears (-allow_congestion there too), so the incremental
-# route may end congested as well.
-global_route -end_incremental -allow_congestion -congestion_report_file $out/eco_congestion.rpt
+# detailed router clears (-allow_congestion there too), so this route may
+# end congested as well. Without an incremental route, the nets left
+# without a wire are routed globally alone, and the kept clock nets keep
+# their guides. On the top the router's congestion passes went on for over
+# 25 minutes, so they stop after ten and leave what overflows to the
+# detailed router.
+if {$eco_parasitics eq "global_routing"} {
+    global_route -end_incremental -allow_congestion -congestion_report_file $out/${result}_congestion.rpt
+} else {
+    set unrouted {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend unrouted [$net getName]
+        }
+    }
+    puts "nets routed globally: [llength $unrouted]"
+    set_nets_to_route $unrouted
+    global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $out/${result}_congestion.rpt
+}
 step_done global_route_end
 
+set drc_report $out/${result}_route_drc.rpt
 detailed_route \
-    -output_drc $out/eco_route_drc.rpt \
-    -output_maze $out/eco_route_maze.log \
+    -output_drc $drc_report \
+    -output_maze $out/${result}_route_maze.log \
     -drc_report_iter_step 5 \
     -verbose 1
 step_done detailed_route
 
 # router markers left in the final report
 set markers 0
-if {[file exists $out/eco_route_drc.rpt]} {
-    set report [open $out/eco_route_drc.rpt]
+if {[file exists $drc_report]} {
+    set report [open $drc_report]
     foreach line [split [read $report] \n] {
         if {[string match "violation type:*" [string trim $line]]} {
             incr markers
@@ -410,9 +486,14 @@ if {[file exists $out/eco_route_drc.rpt]} {
 }
 puts "router violations: $markers"
 
-check_antennas -report_file $out/eco_antenna.rpt
+# A failing antenna check stops the stage only once the database is written,
+# so that the routed result can be read.
+set antenna_report $out/${result}_antenna.rpt
+set antenna_failed [catch {check_antennas -report_file $antenna_report} antenna_message]
 step_done antennas
 
-set result final
 source flow/write_routed.tcl
 step_done write
+if {$antenna_failed} {
+    error "check_antennas -report_file $antenna_report: $antenna_message"
+}
