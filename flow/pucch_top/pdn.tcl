@@ -29,8 +29,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M8 has a VDD strap on the spine centre line and VSS straps half a pitch
 # either side, so the strap pattern mirrors about the spine and the MX row
 # sees the same engine-relative feeds as the R0 row.
+# The pitch is half the first one (10.8 um): each M8 strap crossing an
+# engine's M5 strap is one of the engine's feeds, and a stack holds seven
+# rows of cuts at most (below), so the stacks, not the straps, set the
+# drop. At 10.8 um the routed top read 3.03% (VDD) and 3.38% (VSS) against
+# its 2.4% share. M8 carries no signal (signal_layers ends at M7).
 set m8_width 1.6
-set m8_pitch 10.8
+set m8_pitch 5.4
 set m8_offset [expr {fmod($spine_centre, $m8_pitch)}]
 set m9_width 2.0
 set m9_pitch 10.0
