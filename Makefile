@@ -189,7 +189,7 @@ scan-shift: $(scan_netlists) build/pucch_engine/pucch_engine_typical.lib
 
 # The whole CI run. Its parts are independent, so make -j runs them side by
 # side. signoff exits non-zero on FAIL and ERROR only.
-ci: ci-model ci-signoff-engine ci-signoff-top ci-engine early-engine early-top check-top-floorplan ci-vt-mix
+ci: ci-model ci-signoff-engine ci-signoff-top ci-engine early-engine early-top check-top-floorplan ci-vt-mix ci-eco
 
 # $(call ci_step,NAME,COMMAND)
 define ci_step
@@ -295,3 +295,5 @@ FORCE:
 
 # back end of the engine, from detailed placement to GDS
 include flow/backend.mk
+
+include eco/eco.mk
