@@ -141,6 +141,36 @@ is an estimate. The commit is the one whose files reproduce the run.
      - 0 router markers
      - see record
      - 20,642
+   * - :doc:`repair_rounds` (engine, first repair round)
+     - 3d93e67
+     - repaired, extracted, GDS; sign-off run
+     - -64.8
+     - -6,775
+     - -23.6
+     - n/a
+     - 0 router markers
+     - see record
+     - 87,786
+   * - :doc:`repair_rounds` (top)
+     - 3d93e67
+     - routed, extracted, GDS; sign-off run without drc
+     - -263.0
+     - -51,480
+     - -12.0
+     - 0
+     - 0 router markers
+     - 3,418
+     - 20,427
+   * - :doc:`eco_saturation`
+     - 1367861
+     - ECO patch and repair on the estimate
+     - +10.4
+     - 0
+     - +10.0
+     - not run
+     - see record
+     - see record
+     - 88,745
    * - :doc:`rtl_freeze`
      - fdbfc44
      - RTL freeze
@@ -159,4 +189,6 @@ areas leave out the six SRAMs (6,483 um2). The top's routing row is on
 global-route parasitics with the clock nets routed alone. The routed top
 row rests on the engine views of commit e3df552; its overflow is the
 global route's, left to the detailed router, and its cell area is
-sign-off's, without the engines.
+sign-off's, without the engines. The engine row of :doc:`repair_rounds`
+is its first repair round (``repaired``), whose hold is at the fast
+corner; the top row rests on the views of commit 99c0cca's engine.

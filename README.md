@@ -16,7 +16,9 @@ cells in the spine between them, pins on the west, east and south edges
 square, is in `runs/pictures/pucch_engine_routed.png` (run
 `runs/engine_extracted_balance.rst`, commit 99c0cca) and the routed top
 on that engine in `runs/pictures/pucch_top_routed.png` (run
-`runs/top_final_engine.rst`, commit d03da13).
+`runs/top_final_engine.rst`, commit d03da13). The runs of
+`runs/repair_rounds.rst` and `runs/eco_saturation.rst` are at the commit
+that adds those records.
 
 ## Targets and results
 
@@ -29,26 +31,26 @@ typical-only views.
 
 | Target | Specification | Measured | Where |
 | --- | --- | --- | --- |
-| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | not met: engine final WNS -55.0 ps; top routed WNS -212.4 ps before its repair stage; flat -229.9 ps (all sign-off or flat runs on extracted parasitics) | `runs/engine_extracted_balance.rst`, `runs/top_final_engine.rst` |
+| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | not met: engine after its first repair round WNS -64.8 ps (the second round has not routed clean); top routed WNS -263.0 ps before its repair rounds; flat -229.9 ps on the earlier pair (all sign-off or flat runs on extracted parasitics) | `runs/repair_rounds.rst`, `runs/top_final_engine.rst` |
 | register clock | 614.4 MHz, `clk` divided by two, synchronous | constrained as a generated clock; timed at top placement | `constraints/` |
 | scan shift | 200 MHz | shift-mode SDC at 5 ns at both levels; chains flushed in simulation on the placed netlists, the final engine's and the routed top's | `constraints/`, `make scan-shift`, `runs/engine_extracted_balance.rst`, `runs/top_final_engine.rst` |
 | uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
-| hold at SS and FF | met | not met: engine final -13.5 ps at SS and -15.0 ps at FF; top routed -1.4 ps at SS and -15.7 ps at FF; flat -22.8 ps at SS and -27.1 ps at FF at the engines' report outputs | `runs/engine_extracted_balance.rst`, `runs/top_final_engine.rst` |
+| hold at SS and FF | met | not met: engine after its first repair round -15.9 ps at SS and -23.6 ps at FF; top routed met at SS and -12.0 ps at FF; flat -22.8 ps at SS and -27.1 ps at FF on the earlier pair | `runs/repair_rounds.rst`, `runs/top_final_engine.rst` |
 | detections per slot | 3,072 at least | 3,201 | bench `workload` |
 | PRB interval | 1,600 cycles at most | 1,537 | bench `workload` |
 | report latency | 2,560 cycles at most | 1,985 | bench `workload` |
 | passing bus | exactly three cycles | checked in every cycle of every bench run; three registers on every bit of the placed top (`make pass-bus-check`) | bench, `scripts/pass_bus_check.py` |
-| SLVT share | 28% of cells at most | engine 27.5% final (24,137 of 87,773 counted by the repair stage); top 13.1% routed (2,696 of 20,634) | `runs/engine_extracted_balance.rst`, `scripts/vt_mix.py` |
+| SLVT share | 28% of cells at most | engine 27.5% after its first repair round (24,139 of 87,780 counted by the round); top 13.1% routed (2,696 of 20,634) | `runs/engine_extracted_balance.rst`, `scripts/vt_mix.py` |
 | top outline | 2:1, long side east-west | 751.68 x 375.84 um, 2.000 | `runs/top_placement.rst` |
 | channels | 12 um at most | 11.52 um | `runs/top_placement.rst` |
 | engine utilization | 54% at the start | 53.6% at floorplan, 61% final | `runs/engine_route.rst`, `runs/engine_extracted_balance.rst` |
 | layers | engine M1-M5, top M1-M7, M8-M9 power | engine routed on M2-M5, top on M2-M7, both with no router marker | `runs/engine_extracted_balance.rst`, `runs/top_final_engine.rst` |
 | clock-pin slew | 60 ps at typical | engine registers 34.7 ps final, top registers 39.2 ps routed; skew at typical 67.9 ps in the final engine, 32.1 ps at the routed top | `runs/engine_extracted_balance.rst`, `runs/top_final_engine.rst` |
-| static IR drop | 3% per rail (0.6% engine, 2.4% top) | engine VDD 0.487%, VSS 0.578% (met); top VDD 3.03%, VSS 3.38% (not met) | `runs/engine_extracted_balance.rst`, `runs/top_final_engine.rst` |
+| static IR drop | 3% per rail (0.6% engine, 2.4% top) | met: engine VDD 0.27%, VSS 0.48%; top VDD 1.70%, VSS 2.04%; 2.52% a rail in all | `runs/repair_rounds.rst` |
 | engine size | about 26,000 cells (bar 78,000) | 76,421 synthesized, 87,779 final | `runs/engine_synthesis.rst`, `runs/engine_extracted_balance.rst` |
 | top size | about 14,000 cells (bar 42,000) | 12,087 synthesized, 20,642 routed | `runs/top_placement.rst`, `runs/top_final_engine.rst` |
-| saturation ECO | at most 3% of engine cells | not started | |
-| sign-off | SIGNOFF PASS at both levels and flat | not signed off: engine final slack and electrical open; top routed gatesim, ir, slack, electrical and levels open; flat timing fails | `signoff/pending`, `runs/engine_extracted_balance.rst`, `runs/top_final_engine.rst` |
+| saturation ECO | at most 3% of engine cells | patch, flag proof and ECO benches in place; a first trial on the engine's first repair round added 959 cells and resized 21 (1.1%), setup +10.4 ps and hold met on its estimates | `runs/eco_saturation.rst` |
+| sign-off | SIGNOFF PASS at both levels and flat | not signed off: engine (first repair round) slack and electrical open; top routed gatesim, slack, electrical and levels open; flat timing fails | `signoff/pending`, `runs/repair_rounds.rst` |
 
 ## Status
 
@@ -67,22 +69,25 @@ The design is **not signed off**. What is closed:
 * constraints by mode and level, which pass `signoff run --early` at both
   levels;
 * the engine through clock tree, global and detailed routing, fill,
-  extraction and GDS, and through the repair stage (`flow/eco.tcl`), which
-  balances the clock tree's leaf groups again on the extracted parasitics,
-  repairs on the global route, holds SLVT at 27.5% and routes again with
-  no marker (`final.*`, commit 99c0cca). Its full `signoff run` on the
-  final database passes 25 checks, among them drc, lvs, equiv, rtl,
-  gatesim, bench, mutants, coverage, power, ir, placement, grid, routing
-  and, once a stale pending row was removed, clocks; slack and electrical
-  are open (`runs/engine_extracted_balance.rst`);
-* the top rebuilt from synthesis on the final engine's views, through
-  clock tree, global route (no overflow), detailed route (no marker),
-  fill, extraction and GDS with the engines merged, with a grid whose via
-  stacks now pass drc (commit d03da13). Its full `signoff run` on the
-  routed database passes drc, macros, lvs, equiv, rtl, crossings, grid,
-  routing, power, clocks, sdc, constrained, exceptions, bench, coverage
-  and mutants among others (`runs/top_final_engine.rst`,
-  `runs/top_pdn_via_stacks.rst`);
+  extraction and GDS, and through the first of its two repair rounds
+  (`flow/eco.tcl`, `repaired.*`), which balances the clock tree's leaf
+  groups again on the extracted parasitics, repairs on the global route,
+  now also repairs the scan enable trees' slew, holds SLVT at 27.5% and
+  routes again with no marker. Its `signoff run` (`-D stage=repaired`)
+  passes 22 checks, among them drc, lvs, equiv, rtl, gatesim, ir, power,
+  routing and macros; slack and electrical are open
+  (`runs/repair_rounds.rst`);
+* the top rebuilt from its floorplan with M8 straps at half the pitch,
+  through clock tree, global route (no overflow), detailed route (no
+  marker), fill, extraction and GDS with the engines merged. Its static
+  drop now meets its share (VDD 1.70%, VSS 2.04%), and its `signoff run`
+  on the routed database passes ir, lvs, macros, equiv, clocks, routing
+  and power among 17 checks (drc, bench, coverage, mutants and gatesim
+  were not run on it; they passed or failed as before on the earlier top,
+  `runs/top_final_engine.rst`);
+* the saturation ECO's patch, flag proof, database patch, make rules and
+  sign-off configurations, with the ECO benches in CI
+  (`runs/eco_saturation.rst`);
 * the project's own checks are in place, each seen to fail once on a
   broken input: scan shift simulation, which passes on the placed
   netlists of both levels, the final engine's and the routed top's,
@@ -91,33 +96,32 @@ The design is **not signed off**. What is closed:
 
 What is open, each with its figure in `signoff/pending`:
 
-* timing at both levels. The final engine misses setup by 55.0 ps at the
-  slow corner and hold by 15.0 ps at the fast corner; its repair reached
-  -6.7 ps and met hold on the global route's estimates, and the reroute of
-  every net, the clock's too, took the rest back. The routed top misses
-  setup by 212.4 ps on the passing bus into the west station and hold by
-  15.7 ps at the engines' report outputs, where the routed tree leads the
-  engines' clk pins 6 to 8 ps beyond their insertion at FF; flat timing
-  reads -229.9 ps of setup (reset into an engine) and -27.1 ps of hold.
-  Slew misses remain at both levels (electrical), in the engine mostly on
-  the scan enable trees, which the flow's functional SDC holds constant;
-* the top's repair stage (`final`): on this top it reached -171.5 ps of
-  setup with hold met on the global route's estimates, but its detailed
-  route had not converged at landing (613 markers after ten passes, all
-  in the spine's centre), so the top's figures are before repair;
-* the top's static drop, VDD 3.03% and VSS 3.38% against its 2.4% share,
-  higher than before the via stacks were shortened, and the IR split
-  (3.96% against 3% a rail);
+* timing at both levels. After its first repair round the engine misses
+  setup by 64.8 ps at the slow corner and hold by 23.6 ps at the fast
+  corner; the round reached -6.7 ps and met hold on the global route's
+  estimates, and the reroute of every net, the clock's too, took the rest
+  back. The second round reached +10.8 ps with hold met on its estimates,
+  but its detailed route with the clock wires kept was stopped at 743
+  markers, so the flow has no final engine yet. The routed top misses
+  setup by 263.0 ps on the passing bus into the west station, whose
+  registers the placer puts 300 um from their pins, and hold by 12.0 ps
+  at the engines' report outputs; its repair rounds, which set the engine
+  clock lead again, were not run. Flat timing was last run on the earlier
+  pair (-229.9 ps of setup, -27.1 ps of hold). Slew misses remain at both
+  levels (electrical);
+* holding the passing-bus stations near their pins: placement regions and
+  a spread over stretches of the spine were tried and overflowed the
+  global route (`runs/repair_rounds.rst`);
 * the top's gate-level simulation, which fails from the all-ones start on
-  an engine assertion that the all-ones start appears to arm before reset
-  in the run's RTL simulation of the engines (the RTL is frozen, and the
-  assertion is not changed);
+  an engine assertion whose one-bit guard that start sets (the RTL is
+  frozen; the ECO's assertion patch passes it on the synthesized top);
 * the top's levels check, open while the engine's own run is not SIGNOFF
   PASS;
 * the engine is about three times the planned size, so its outline is
   172.8 um square rather than 140 um, and the top 751.68 x 375.84 um
   rather than 620 x 310 um;
-* the saturation ECO has not started.
+* the saturation ECO on a closed engine: its views for the top, its frozen
+  check and its sign-off (`runs/eco_saturation.rst`).
 
 `signoff` is the sign-off command that this project needs and does not
 contain; only its SIGNOFF PASS is signed off.
@@ -130,8 +134,9 @@ Python packages it needs. It runs the model's self-test, `signoff run
 flow through placement with its checks (unconstrained endpoints,
 constraints that match nothing, macro legality, supply connections, the
 floorplan and scan check, the SLVT share), `signoff run --early` on the
-engine's placed database and on the top's synthesized netlist, and the
-top's floorplan check on its power-grid database. A run from an empty
+engine's placed database and on the top's synthesized netlist, the
+top's floorplan check on its power-grid database, and the saturation
+ECO's bench at both levels on its patched RTL. A run from an empty
 build folder took 22 minutes on this machine with four threads.
 
 | command | result |
@@ -139,7 +144,7 @@ build folder took 22 minutes on this machine with four threads.
 | `make ci` | the checks above |
 | `make engine` | engine through placement and its views, in `build/pucch_engine/` |
 | `make top` | top through placement, in `build/pucch_top/` |
-| `make engine-route` | engine clock tree, routing, fill, extraction and GDS (`routed.*`), repair on the extracted parasitics (`final.*`), clock reports and the views for the top |
+| `make engine-route` | engine clock tree, routing, fill, extraction and GDS (`routed.*`), two repair rounds on extracted parasitics (`repaired.*`, `final.*`), clock reports and the views for the top |
 | `make top-route` | top clock tree, routing, repair and GDS against the routed engine's views, with its clock reports |
 | `make signoff` | both levels to GDS, `signoff run` at each level, then the project's own checks on the routed netlists |
 | `make reset-check`, `make pass-bus-check`, `make ir-split` | four-state reset check, passing-bus register count, IR split between the levels |
@@ -147,6 +152,8 @@ build folder took 22 minutes on this machine with four threads.
 | `make flat-timing` | flat timing of the top with every engine from its own netlist and SPEF, in `build/flat_timing/` (waits for the routed levels) |
 | `make pictures` | the placement pictures in `runs/pictures/` |
 | `make scan-shift` | scan shift simulation of both levels' placed netlists (`SCAN_NETLIST_STAGE=final` for routed ones) |
+| `make eco-rtl`, `make eco-synth` | the saturation ECO's patched RTL in `build/eco/rtl`, and its synthesis |
+| `make eco-engine` | the saturation ECO on the engine's final database (`build/pucch_engine/eco.*`) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
 `THREADS` (default 6) pins OpenROAD's thread count and `SIGNOFF_JOBS`
