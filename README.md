@@ -15,10 +15,9 @@ cells in the spine between them, pins on the west, east and south edges
 (run `runs/top_placement.rst`). The repaired and routed engine, 172.8 um
 square, is in `runs/pictures/pucch_engine_routed.png` (run
 `runs/engine_extracted_balance.rst`, commit 99c0cca) and the routed top
-on that engine in `runs/pictures/pucch_top_routed.png` (run
-`runs/top_final_engine.rst`, commit d03da13). The runs of
-`runs/repair_rounds.rst` and `runs/eco_saturation.rst` are at the commit
-that adds those records.
+on that engine's views, with the new grid, in
+`runs/pictures/pucch_top_routed.png` (run `runs/repair_rounds.rst`,
+commit 3d93e67).
 
 ## Targets and results
 
