@@ -44,7 +44,7 @@ the slew repair, so that its trees are repaired too.
      - +10.0
 
 ``signoff run`` on the first round's database (``-D stage=repaired``)
-passes 22 checks, drc, lvs, equiv, rtl, gatesim, ir, routing and macros
+passes 27 checks, drc, lvs, equiv, rtl, gatesim, ir, mutants, routing and macros
 among them. Slack and electrical are open. The scan enable trees no longer
 break the slew limit: 24 pins remain over 0.32 ns at SS (29 in
 :doc:`engine_extracted_balance`), the worst 0.375 ns at ``clone17508/A``,

@@ -73,7 +73,7 @@ The design is **not signed off**. What is closed:
   groups again on the extracted parasitics, repairs on the global route,
   now also repairs the scan enable trees' slew, holds SLVT at 27.5% and
   routes again with no marker. Its `signoff run` (`-D stage=repaired`)
-  passes 22 checks, among them drc, lvs, equiv, rtl, gatesim, ir, power,
+  passes 27 checks, among them drc, lvs, equiv, rtl, gatesim, ir, power,
   routing and macros; slack and electrical are open
   (`runs/repair_rounds.rst`);
 * the top rebuilt from its floorplan with M8 straps at half the pitch,
