@@ -163,12 +163,12 @@ is an estimate. The commit is the one whose files reproduce the run.
      - 20,427
    * - :doc:`eco_saturation`
      - 1367861
-     - ECO patch and repair on the estimate
+     - ECO patch and repair on the estimate; detailed route stopped
      - +10.4
      - 0
      - +10.0
      - not run
-     - see record
+     - 6,259 router markers after one pass
      - see record
      - 88,745
    * - :doc:`rtl_freeze`

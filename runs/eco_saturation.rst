@@ -87,6 +87,13 @@ Cells added or changed are 980 (1.1% of 87,786, against 3%), with 46
 threshold swaps on top (1.2%); 646 of the added cells are the repair's,
 which worked on the start's own misses as well as on the new paths.
 
+The trial's detailed route did not finish. The first attempt was stopped
+by the kernel's out-of-memory killer at 13.7 GB while other runs shared
+the machine. The second reached 16,753 and then 6,259 markers and was
+stopped at landing, like the engine's second repair round, whose global
+route it shares (:doc:`repair_rounds`). There is no ECO database, so its
+extracted timing, equivalence and frozen check are not known.
+
 Not run or not checked
 ----------------------
 
@@ -98,4 +105,4 @@ Not run or not checked
   repair round moves resized cells in legalization, which ``placement``
   in the frozen table will refuse; the round must resize in place or list
   those cells.
-* The ECO's equivalence, slack and the rest of its sign-off on the trial.
+* The ECO's equivalence, slack and the rest of its sign-off.

@@ -70,13 +70,54 @@ ways of running it were tried:
   ``detailed_route`` in the same session, after every signal wire was
   destroyed, kept 2,287 markers through 50 passes without change.
 * Every signal net routed again with the untouched clock nets' wires kept
-  (``ECO_REROUTE=signal``): the router went from 16,312 markers to 831
-  after nine passes, where the full route of the first round had 87 after
-  four.
+  (``ECO_REROUTE=signal``): the router went from 16,312 markers to 743
+  after eleven passes and was stopped, where the full route of the first
+  round had 87 after four.
+* Every net routed again (``ECO_REROUTE=all``), as in the first round:
+  16,438, 6,304, 5,717, 3,352 and 2,939 markers after the first five
+  passes, and stopped at landing.
+
+Markers after each pass of the detailed route:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Route
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - first round, all nets, incremental global route
+     - 12,492
+     - 2,248
+     - 1,585
+     - 87
+     - 39
+   * - second round, signal nets
+     - 16,312
+     - 2,818
+     - 1,692
+     - 1,119
+     - 992
+   * - second round, all nets
+     - 16,438
+     - 6,304
+     - 5,717
+     - 3,352
+     - 2,939
+
+Both second-round routes start from a fresh global route of every net
+they route, with ten congestion passes and a flat layer adjustment of
+0.25, where the first round's incremental route keeps the global route
+stage's guides for every net that repair leaves alone. That difference,
+not the kept clock wires, is the likeliest cause, and it is untested.
 
 No second round has converged, so this flow has no ``final`` engine
-yet. A full route in the second round, as in the first, is the next
-step, and it will move the clock wires again.
+yet. The committed second round routes the signal nets (the better of the
+two routes above). Keeping the first round's guides for the nets that the
+second round leaves alone is the next step.
 
 Top
 ---

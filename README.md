@@ -48,7 +48,7 @@ typical-only views.
 | static IR drop | 3% per rail (0.6% engine, 2.4% top) | met: engine VDD 0.27%, VSS 0.48%; top VDD 1.70%, VSS 2.04%; 2.52% a rail in all | `runs/repair_rounds.rst` |
 | engine size | about 26,000 cells (bar 78,000) | 76,421 synthesized, 87,779 final | `runs/engine_synthesis.rst`, `runs/engine_extracted_balance.rst` |
 | top size | about 14,000 cells (bar 42,000) | 12,087 synthesized, 20,642 routed | `runs/top_placement.rst`, `runs/top_final_engine.rst` |
-| saturation ECO | at most 3% of engine cells | patch, flag proof and ECO benches in place; a first trial on the engine's first repair round added 959 cells and resized 21 (1.1%), setup +10.4 ps and hold met on its estimates | `runs/eco_saturation.rst` |
+| saturation ECO | at most 3% of engine cells | patch, flag proof and ECO benches in place; a first trial on the engine's first repair round added 959 cells and resized 21 (1.1%), setup +10.4 ps and hold met on its estimates; its detailed route did not finish, so there is no ECO database | `runs/eco_saturation.rst` |
 | sign-off | SIGNOFF PASS at both levels and flat | not signed off: engine (first repair round) slack and electrical open; top routed gatesim, slack, electrical and levels open; flat timing fails | `signoff/pending`, `runs/repair_rounds.rst` |
 
 ## Status
@@ -100,8 +100,9 @@ What is open, each with its figure in `signoff/pending`:
   corner; the round reached -6.7 ps and met hold on the global route's
   estimates, and the reroute of every net, the clock's too, took the rest
   back. The second round reached +10.8 ps with hold met on its estimates,
-  but its detailed route with the clock wires kept was stopped at 743
-  markers, so the flow has no final engine yet. The routed top misses
+  but neither of its detailed routes converged (743 markers after eleven
+  passes with the clock wires kept, 2,939 after five with every net), so
+  the flow has no final engine yet. The routed top misses
   setup by 263.0 ps on the passing bus into the west station, whose
   registers the placer puts 300 um from their pins, and hold by 12.0 ps
   at the engines' report outputs; its repair rounds, which set the engine
