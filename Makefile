@@ -82,10 +82,13 @@ define run_stage
 endef
 
 # $(call stage_rules,LEVEL,CHECKPOINT,PREVIOUS)
+# A stage's hash covers its script, hooks and inputs (LEVEL_sources_STAGE:
+# the top's floorplan takes the engine's views), so that a stage runs again
+# when their content changes, not their dates.
 define stage_rules
-build/$1/hash/$2: FORCE
+build/$1/hash/$2: FORCE $$($1_sources_$2)
 	$$(call stage_hash,$1,$2,flow/$$(script_$2).tcl $$(call common_inputs,$1) $$(sources_$2) \
-	    $$(foreach hook,$$(call stage_hooks,$1,$2),flow/$1/$$(hook).tcl))
+	    $$($1_sources_$2) $$(foreach hook,$$(call stage_hooks,$1,$2),flow/$1/$$(hook).tcl))
 
 build/$1/$2.odb: build/$1/$3 build/$1/hash/$2
 	@rm -f $$@
@@ -93,11 +96,11 @@ build/$1/$2.odb: build/$1/$3 build/$1/hash/$2
 endef
 
 define level_rules
-build/$1/hash/synth: FORCE
+build/$1/hash/synth: FORCE $$($1_SYNTH_LIBS)
 	$$(call stage_hash,$1,synth,flow/synth.tcl flow/kit.tcl flow/abc.script $$(wildcard designs/$1.json) \
-	    $$(call rtl_files,$1),$$($1_KEEP) / $$($1_BLACKBOXES) / $(PERIOD_PS))
+	    $$(call rtl_files,$1) $$($1_SYNTH_LIBS),$$($1_KEEP) / $$($1_BLACKBOXES) / $(PERIOD_PS))
 
-build/$1/synth.v: build/$1/hash/synth $$($1_SYNTH_LIBS)
+build/$1/synth.v: build/$1/hash/synth
 	@rm -f $$@
 	$$(call run_stage,$1,synth,env LEVEL=$1 CLOCK_PERIOD_PS=$(PERIOD_PS) \
 	    RTL_FILES="$$(call rtl_files,$1)" SYNTH_KEEP_MODULES="$$($1_KEEP)" \
@@ -105,7 +108,7 @@ build/$1/synth.v: build/$1/hash/synth $$($1_SYNTH_LIBS)
 	    $(YOSYS) -c flow/synth.tcl)
 	@python3 scripts/vt_mix.py build/$1/synth.v | tee build/$1/vt_mix.txt
 
-build/$1/2_floorplan.odb: $$(call view_files,$1)
+$1_sources_2_floorplan := $$(sort $$(call view_files,$1))
 $$(eval $$(call stage_rules,$1,2_floorplan,synth.v))
 $$(eval $$(call stage_rules,$1,3_pdn,2_floorplan.odb))
 $$(eval $$(call stage_rules,$1,4_scan,3_pdn.odb))

@@ -69,21 +69,15 @@ build/pucch_engine/eco.odb: build/pucch_engine/final.odb build/pucch_engine/fina
 build/pucch_engine/eco.gds build/pucch_engine/eco.spef build/pucch_engine/eco.v build/pucch_engine/eco.def: \
     build/pucch_engine/eco.odb
 
-# views of the ECO database for the top, one session a corner
-# flow/abstract.tcl puts the views of a stage other than "final" beside the
-# placed ones and times them on placement estimates, so these rules stop
-# until it gives VIEW_STAGE=eco a folder of its own and the stage's SPEF.
-eco_views_ready = @grep -qw eco flow/abstract.tcl || \
-    { echo "eco views: flow/abstract.tcl does not know VIEW_STAGE=eco"; exit 1; }
-
+# views of the ECO database for the top, one session a corner, in a folder
+# of their own (eco_views) and timed on the ECO database's extraction
 build/pucch_engine/eco_views/pucch_engine.lef: build/pucch_engine/eco.odb build/pucch_engine/hash/abstract
-	$(eco_views_ready)
 	@rm -f $@
 	$(call run_stage,pucch_engine,abstract_eco_lef,env $(call stage_env,pucch_engine) VIEW=lef VIEW_STAGE=eco \
 	    $(OPENROAD) flow/abstract.tcl)
 
-build/pucch_engine/eco_views/pucch_engine_%.lib: build/pucch_engine/eco.odb build/pucch_engine/hash/abstract
-	$(eco_views_ready)
+build/pucch_engine/eco_views/pucch_engine_%.lib: build/pucch_engine/eco.odb build/pucch_engine/eco.spef \
+    build/pucch_engine/hash/abstract
 	@rm -f $@
 	$(call run_stage,pucch_engine,abstract_eco_$*,env $(call stage_env,pucch_engine) VIEW=$* VIEW_STAGE=eco \
 	    $(OPENROAD) flow/abstract.tcl)

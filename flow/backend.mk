@@ -64,7 +64,8 @@ build/pucch_engine/final_views/pucch_engine.lef: build/pucch_engine/final.odb bu
 	$(call run_stage,pucch_engine,abstract_final_lef,env $(call stage_env,pucch_engine) VIEW=lef VIEW_STAGE=final \
 	    $(OPENROAD) flow/abstract.tcl)
 
-build/pucch_engine/final_views/pucch_engine_%.lib: build/pucch_engine/final.odb build/pucch_engine/hash/abstract
+build/pucch_engine/final_views/pucch_engine_%.lib: build/pucch_engine/final.odb build/pucch_engine/final.spef \
+    build/pucch_engine/hash/abstract
 	@rm -f $@
 	$(call run_stage,pucch_engine,abstract_final_$*,env $(call stage_env,pucch_engine) VIEW=$* VIEW_STAGE=final \
 	    $(OPENROAD) flow/abstract.tcl)

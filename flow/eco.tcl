@@ -419,6 +419,7 @@ puts "cells: [dict size $states_before] before, [dict size $states_after] after,
 set connections_after [net_connections]
 set changed 0
 set destroyed 0
+set touched_nets [dict create]
 foreach net [[ord::get_db_block] getNets] {
     set name [$net getName]
     if {![dict exists $connections_after $name]} continue
@@ -433,6 +434,9 @@ foreach net [[ord::get_db_block] getNets] {
         }
     }
     incr changed $touched
+    if {$touched} {
+        dict set touched_nets $name 1
+    }
     set wire [$net getWire]
     if {($touched || $reroute eq "all" || [$net getSigType] ne "CLOCK") && $wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -444,24 +448,45 @@ step_done wires
 
 # The top's full global route ends with a few overflows on M6 that the
 # detailed router clears (-allow_congestion there too), so this route may
-# end congested as well. Without an incremental route, the nets left
-# without a wire are routed globally alone, and the kept clock nets keep
-# their guides. On the top the router's congestion passes went on for over
-# 25 minutes, so they stop after ten and leave what overflows to the
-# detailed router.
+# end congested as well. Without an incremental route, only the nets that
+# the round touched, and any net without a stored guide, are routed
+# globally; every other net keeps the guides that the database holds from
+# the route before, which the global router leaves in place for nets that
+# it does not route. On the engine's second round, a fresh global route of
+# every signal net (89,131 nets, ten congestion passes) took 875 s and gave
+# the detailed router 21,568 markers after its first pass and 2,939 after
+# its fifth, where the first round, on kept guides, had 87 after its
+# fourth. On the top the router's congestion passes went on for over 25
+# minutes, so they stop after ten and leave what overflows to the detailed
+# router.
 if {$eco_parasitics eq "global_routing"} {
     global_route -end_incremental -allow_congestion -congestion_report_file $out/${result}_congestion.rpt
 } else {
-    set unrouted {}
+    # The nets go to the router as database objects: set_nets_to_route
+    # looks names up in the timing graph, which finds no escaped name
+    # (drain_word\[102\] and every bus net), and routed none of them.
+    set to_route 0
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            lappend unrouted [$net getName]
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[dict exists $touched_nets [$net getName]] || ([$net getWire] eq "NULL" && [llength [$net getGuides]] == 0)} {
+            grt::add_net_to_route $net
+            incr to_route
         }
     }
-    puts "nets routed globally: [llength $unrouted]"
-    set_nets_to_route $unrouted
+    puts "nets routed globally: $to_route"
     global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $out/${result}_congestion.rpt
+}
+# Every net that the detailed router must route needs a guide.
+set unguided {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+        lappend unguided [$net getName]
+    }
+}
+if {[llength $unguided]} {
+    error "nets without a wire or a guide before the detailed route: [llength $unguided], such as [lrange $unguided 0 9]"
 }
 step_done global_route_end
 
