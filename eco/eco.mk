@@ -85,9 +85,27 @@ build/pucch_engine/eco_views/pucch_engine_%.lib: build/pucch_engine/eco.odb buil
 engine_eco_views := build/pucch_engine/eco_views/pucch_engine.lef \
     $(foreach corner,slow typical fast,build/pucch_engine/eco_views/pucch_engine_$(corner).lib)
 
-.PHONY: eco-engine eco-engine-views
+.PHONY: eco-engine eco-engine-views eco-top
 eco-engine: build/pucch_engine/eco.gds
 eco-engine-views: $(engine_eco_views)
+
+# the top's final database with the ECO engine's views and layout
+eco_top_views := build/pucch_engine/eco_views/pucch_engine.lef build/pucch_engine/eco_views/pucch_engine_CORNER.lib
+eco_top_env = LEVEL=pucch_top SDC_FILE=constraints/pucch_top_func.sdc EXTRA_VIEWS="$(eco_top_views)" \
+    $(pucch_top_ENV) BLOCK_GDS=build/pucch_engine/eco.gds
+
+build/pucch_top/hash/eco: FORCE $(engine_eco_views)
+	$(call stage_hash,pucch_top,eco,eco/top_eco.tcl flow/write_routed.tcl $(call common_inputs,pucch_top) \
+	    $(engine_eco_views) build/pucch_engine/eco.gds)
+
+build/pucch_top/eco.odb: build/pucch_top/final.odb build/pucch_top/hash/eco
+	@rm -f $@ build/pucch_top/eco.gds
+	$(call run_stage,pucch_top,eco,env $(eco_top_env) $(OPENROAD) eco/top_eco.tcl)
+
+build/pucch_top/eco.gds build/pucch_top/eco.spef build/pucch_top/eco.v build/pucch_top/eco.def: \
+    build/pucch_top/eco.odb
+
+eco-top: build/pucch_top/eco.gds
 
 # ECO bench at both levels on the patched RTL, in CI
 eco_ci_checks := lock,design,bench

@@ -171,6 +171,26 @@ is an estimate. The commit is the one whose files reproduce the run.
      - 6,259 router markers after one pass
      - see record
      - 88,745
+   * - :doc:`final_engine` (engine, second repair round)
+     - aebe2c8
+     - final, extracted, GDS, views; sign-off run
+     - -37.2
+     - -2,159
+     - +4.9
+     - n/a
+     - 0 router markers
+     - see record
+     - 88,430
+   * - :doc:`final_engine` (saturation ECO)
+     - aebe2c8
+     - eco, extracted, GDS, views; sign-off run
+     - -26.8
+     - -773
+     - +5.9
+     - n/a
+     - 0 router markers
+     - see record
+     - 88,773
    * - :doc:`rtl_freeze`
      - fdbfc44
      - RTL freeze
@@ -191,4 +211,5 @@ row rests on the engine views of commit e3df552; its overflow is the
 global route's, left to the detailed router, and its cell area is
 sign-off's, without the engines. The engine row of :doc:`repair_rounds`
 is its first repair round (``repaired``), whose hold is at the fast
-corner; the top row rests on the views of commit 99c0cca's engine.
+corner; the top row rests on the views of commit 99c0cca's engine. The
+rows of :doc:`final_engine` give hold at the fast corner.

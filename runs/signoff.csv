@@ -7,13 +7,27 @@ pucch_engine,core_area_um2,29118
 pucch_engine,die_area_um2,29859.8
 pucch_engine,excepted_endpoints,0
 pucch_engine,exceptions,1
-pucch_engine,hold_slack_ns,-0.015007
+pucch_engine,hold_slack_ns,0.004939
 pucch_engine,period_ns,0.8138
 pucch_engine,power_mw,65.4848
-pucch_engine,setup_slack_ns,-0.054978
+pucch_engine,setup_slack_ns,-0.037237
 pucch_engine,synth_cells,76366
 pucch_engine,timed_endpoints,42215
 pucch_engine,wire_length_um,504630
+pucch_engine_eco,bench_detections_per_slot,3201
+pucch_engine_eco,bench_prb_interval_cycles,1537
+pucch_engine_eco,bench_report_latency_cycles,1985
+pucch_engine_eco,cell_area_um2,11161
+pucch_engine_eco,core_area_um2,29118
+pucch_engine_eco,die_area_um2,29859.8
+pucch_engine_eco,excepted_endpoints,0
+pucch_engine_eco,exceptions,1
+pucch_engine_eco,hold_slack_ns,0.005915
+pucch_engine_eco,period_ns,0.8138
+pucch_engine_eco,power_mw,65.6077
+pucch_engine_eco,setup_slack_ns,-0.0268
+pucch_engine_eco,synth_cells,77425
+pucch_engine_eco,wire_length_um,505873
 pucch_top,bench_detections_per_slot,3201
 pucch_top,bench_prb_interval_cycles,1537
 pucch_top,bench_report_latency_cycles,1985

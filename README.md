@@ -12,9 +12,9 @@ the ACK/NACK hypotheses, and decides at the descriptor's initial shift.
 
 The placed top, 751.68 x 375.84 um: eight engines in two rows, the top's
 cells in the spine between them, pins on the west, east and south edges
-(run `runs/top_placement.rst`). The repaired and routed engine, 172.8 um
-square, is in `runs/pictures/pucch_engine_routed.png` (run
-`runs/engine_extracted_balance.rst`, commit 99c0cca) and the routed top
+(run `runs/top_placement.rst`). The final engine, 172.8 um square, is in
+`runs/pictures/pucch_engine_routed.png` (run `runs/final_engine.rst`,
+commit aebe2c8) and the routed top
 on that engine's views, with the new grid, in
 `runs/pictures/pucch_top_routed.png` (run `runs/repair_rounds.rst`,
 commit 3d93e67).
@@ -30,25 +30,25 @@ typical-only views.
 
 | Target | Specification | Measured | Where |
 | --- | --- | --- | --- |
-| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | not met: engine after its first repair round WNS -64.8 ps (the second round has not routed clean); top routed WNS -263.0 ps before its repair rounds; flat -229.9 ps on the earlier pair (all sign-off or flat runs on extracted parasitics) | `runs/repair_rounds.rst`, `runs/top_final_engine.rst` |
+| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | not met: final engine WNS -37.2 ps (151 endpoints, full sign-off run), its saturation ECO -26.8 ps (sign-off run); top routed WNS -263.0 ps before its repair rounds; flat -229.9 ps on an earlier pair (all on extracted parasitics) | `runs/final_engine.rst`, `runs/repair_rounds.rst`, `runs/top_final_engine.rst` |
 | register clock | 614.4 MHz, `clk` divided by two, synchronous | constrained as a generated clock; timed at top placement | `constraints/` |
 | scan shift | 200 MHz | shift-mode SDC at 5 ns at both levels; chains flushed in simulation on the placed netlists, the final engine's and the routed top's | `constraints/`, `make scan-shift`, `runs/engine_extracted_balance.rst`, `runs/top_final_engine.rst` |
 | uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
-| hold at SS and FF | met | not met: engine after its first repair round -15.9 ps at SS and -23.6 ps at FF; top routed met at SS and -12.0 ps at FF; flat -22.8 ps at SS and -27.1 ps at FF on the earlier pair | `runs/repair_rounds.rst`, `runs/top_final_engine.rst` |
+| hold at SS and FF | met | final engine met at every corner (+4.9 ps at FF, full sign-off run); top routed met at SS and -12.0 ps at FF before its repair rounds; flat -22.8 ps at SS and -27.1 ps at FF on an earlier pair | `runs/final_engine.rst`, `runs/repair_rounds.rst`, `runs/top_final_engine.rst` |
 | detections per slot | 3,072 at least | 3,201 | bench `workload` |
 | PRB interval | 1,600 cycles at most | 1,537 | bench `workload` |
 | report latency | 2,560 cycles at most | 1,985 | bench `workload` |
 | passing bus | exactly three cycles | checked in every cycle of every bench run; three registers on every bit of the placed top (`make pass-bus-check`) | bench, `scripts/pass_bus_check.py` |
-| SLVT share | 28% of cells at most | engine 27.5% after its first repair round (24,139 of 87,780 counted by the round); top 13.1% routed (2,696 of 20,634) | `runs/engine_extracted_balance.rst`, `scripts/vt_mix.py` |
+| SLVT share | 28% of cells at most | final engine 27.33% (24,169 of 88,424 counted by the round), ECO engine 27.36%; top 13.1% routed (2,696 of 20,634) | `runs/final_engine.rst`, `scripts/vt_mix.py` |
 | top outline | 2:1, long side east-west | 751.68 x 375.84 um, 2.000 | `runs/top_placement.rst` |
 | channels | 12 um at most | 11.52 um | `runs/top_placement.rst` |
-| engine utilization | 54% at the start | 53.6% at floorplan, 61% final | `runs/engine_route.rst`, `runs/engine_extracted_balance.rst` |
-| layers | engine M1-M5, top M1-M7, M8-M9 power | engine routed on M2-M5, top on M2-M7, both with no router marker | `runs/engine_extracted_balance.rst`, `runs/top_final_engine.rst` |
-| clock-pin slew | 60 ps at typical | engine registers 34.7 ps final, top registers 39.2 ps routed; skew at typical 67.9 ps in the final engine, 32.1 ps at the routed top | `runs/engine_extracted_balance.rst`, `runs/top_final_engine.rst` |
-| static IR drop | 3% per rail (0.6% engine, 2.4% top) | met: engine VDD 0.27%, VSS 0.48%; top VDD 1.70%, VSS 2.04%; 2.52% a rail in all | `runs/repair_rounds.rst` |
-| engine size | about 26,000 cells (bar 78,000) | 76,421 synthesized, 87,779 final | `runs/engine_synthesis.rst`, `runs/engine_extracted_balance.rst` |
+| engine utilization | 54% at the start | 53.6% at floorplan, 61% final | `runs/engine_route.rst`, `runs/final_engine.rst` |
+| layers | engine M1-M5, top M1-M7, M8-M9 power | engine routed on M2-M5 (final and ECO), top on M2-M7, each with no router marker | `runs/final_engine.rst`, `runs/top_final_engine.rst` |
+| clock-pin slew | 60 ps at typical | engine registers 35.6 ps final, top registers 39.2 ps routed; skew at typical 66.2 ps in the final engine, 32.1 ps at the routed top | `runs/final_engine.rst`, `runs/top_final_engine.rst` |
+| static IR drop | 3% per rail (0.6% engine, 2.4% top) | met: final engine VDD 0.27%, VSS 0.47% (full sign-off run); top VDD 1.70%, VSS 2.04% (routed top of `runs/repair_rounds.rst`); 2.51% a rail in all | `runs/final_engine.rst`, `runs/repair_rounds.rst` |
+| engine size | about 26,000 cells (bar 78,000) | 76,421 synthesized, 88,430 final | `runs/engine_synthesis.rst`, `runs/final_engine.rst` |
 | top size | about 14,000 cells (bar 42,000) | 12,087 synthesized, 20,642 routed | `runs/top_placement.rst`, `runs/top_final_engine.rst` |
-| saturation ECO | at most 3% of engine cells | patch, flag proof and ECO benches in place; a first trial on the engine's first repair round added 959 cells and resized 21 (1.1%), setup +10.4 ps and hold met on its estimates; its detailed route did not finish, so there is no ECO database | `runs/eco_saturation.rst` |
+| saturation ECO | at most 3% of engine cells | 381 of 88,430 cells changed (0.43%: 343 added, 14 resized, 24 threshold swaps) on the final engine, routed with no marker, setup -26.8 ps, hold met | `runs/final_engine.rst`, `runs/eco_saturation.rst` |
 | sign-off | SIGNOFF PASS at both levels and flat | not signed off: engine (first repair round) slack and electrical open; top routed gatesim, slack, electrical and levels open; flat timing fails | `signoff/pending`, `runs/repair_rounds.rst` |
 
 ## Status
@@ -68,14 +68,22 @@ The design is **not signed off**. What is closed:
 * constraints by mode and level, which pass `signoff run --early` at both
   levels;
 * the engine through clock tree, global and detailed routing, fill,
-  extraction and GDS, and through the first of its two repair rounds
-  (`flow/eco.tcl`, `repaired.*`), which balances the clock tree's leaf
-  groups again on the extracted parasitics, repairs on the global route,
-  now also repairs the scan enable trees' slew, holds SLVT at 27.5% and
-  routes again with no marker. Its `signoff run` (`-D stage=repaired`)
-  passes 27 checks, among them drc, lvs, equiv, rtl, gatesim, ir, power,
-  routing and macros; slack and electrical are open
-  (`runs/repair_rounds.rst`);
+  extraction and GDS, and through both of its repair rounds
+  (`flow/eco.tcl`, `repaired.*`, `final.*`). The first balances the clock
+  tree's leaf groups again on the extracted parasitics and repairs on the
+  global route; the second repairs on the first one's extraction and
+  routes every signal net again on the kept guides, with no marker. Its
+  views for the top are written one corner a session. The final engine's
+  full `signoff run` passes 26 checks, among them drc, lvs, equiv, rtl,
+  gatesim, bench, coverage, mutants and ir, and meets hold at every corner;
+  slack (setup -37.2 ps) and electrical (24 slew pins at FF) are open
+  (`runs/final_engine.rst`);
+* the saturation ECO on the final engine (`make eco-engine`): 381 of
+  88,430 cells changed (0.43%), routed with no marker, views written. Its
+  `signoff run` passes 27 checks, electrical, frozen (with six resized
+  cells that legalization moved listed as exceptions), equiv against the
+  patched RTL and gatesim among them; setup misses by 26.8 ps
+  (`runs/final_engine.rst`);
 * the top rebuilt from its floorplan with M8 straps at half the pitch,
   through clock tree, global route (no overflow), detailed route (no
   marker), fill, extraction and GDS with the engines merged. Its static
@@ -95,20 +103,16 @@ The design is **not signed off**. What is closed:
 
 What is open, each with its figure in `signoff/pending`:
 
-* timing at both levels. After its first repair round the engine misses
-  setup by 64.8 ps at the slow corner and hold by 23.6 ps at the fast
-  corner; the round reached -6.7 ps and met hold on the global route's
-  estimates, and the reroute of every net, the clock's too, took the rest
-  back. The second round reached +10.8 ps with hold met on its estimates,
-  but neither of its detailed routes converged (743 markers after eleven
-  passes with the clock wires kept, 2,939 after five with every net), so
-  the flow has no final engine yet. The routed top misses
-  setup by 263.0 ps on the passing bus into the west station, whose
-  registers the placer puts 300 um from their pins, and hold by 12.0 ps
-  at the engines' report outputs; its repair rounds, which set the engine
-  clock lead again, were not run. Flat timing was last run on the earlier
-  pair (-229.9 ps of setup, -27.1 ps of hold). Slew misses remain at both
-  levels (electrical);
+* timing at both levels. The final engine misses setup by 37.2 ps at the
+  slow corner, on paths from one register (`u_correlator/odd_term_reg`)
+  whose buffer tree reaches every transform lane; its second repair round
+  reached +10.8 ps on its estimates and lost 48 ps when every signal net
+  was routed again. The ECO engine misses by 26.8 ps. The routed top
+  missed setup by 263.0 ps on the passing bus into the west station,
+  whose registers the placer puts 300 um from their pins, and hold by
+  12.0 ps at the engines' report outputs, before its repair rounds. Flat
+  timing was last run on an earlier pair (-229.9 ps of setup, -27.1 ps of
+  hold). Slew misses remain (electrical);
 * holding the passing-bus stations near their pins: placement regions and
   a spread over stretches of the spine were tried and overflowed the
   global route (`runs/repair_rounds.rst`);
@@ -120,8 +124,9 @@ What is open, each with its figure in `signoff/pending`:
 * the engine is about three times the planned size, so its outline is
   172.8 um square rather than 140 um, and the top 751.68 x 375.84 um
   rather than 620 x 310 um;
-* the saturation ECO on a closed engine: its views for the top, its frozen
-  check and its sign-off (`runs/eco_saturation.rst`).
+* the saturation ECO on a closed engine, and at the top (`make eco-top`
+  writes the top's final database again with the ECO engine's views and
+  layout; not run).
 
 `signoff` is the sign-off command that this project needs and does not
 contain; only its SIGNOFF PASS is signed off.
@@ -154,6 +159,7 @@ build folder took 22 minutes on this machine with four threads.
 | `make scan-shift` | scan shift simulation of both levels' placed netlists (`SCAN_NETLIST_STAGE=final` for routed ones) |
 | `make eco-rtl`, `make eco-synth` | the saturation ECO's patched RTL in `build/eco/rtl`, and its synthesis |
 | `make eco-engine` | the saturation ECO on the engine's final database (`build/pucch_engine/eco.*`) |
+| `make eco-engine-views`, `make eco-top` | the ECO engine's views for the top (`build/pucch_engine/eco_views/`), and the top's final database written again with them and the ECO engine's GDS (`build/pucch_top/eco.*`) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
 `THREADS` (default 6) pins OpenROAD's thread count and `SIGNOFF_JOBS`
