@@ -216,3 +216,58 @@ A second run of the ECO configuration, ``--only design, bench, size,
 placement, routing, power, slack, exceptions, frozen, record --record``,
 passed frozen with the six exceptions and wrote the configuration's 14
 figures to ``runs/signoff.csv``; slack failed there as above.
+
+Flat timing on the final engine
+-------------------------------
+
+``make flat-timing FLAT_TOP_NETLIST=build/pucch_top/routed.v
+FLAT_TOP_SPEF=build/pucch_top/routed.spef`` (the top routed on the final
+engine's views, before its repair rounds, with the final engine's netlist
+and SPEF in all eight slots; one session a corner and mode, about 380 s
+each): FLAT TIMING FAIL.
+
+.. code-block:: text
+
+   slow func   setup -381.5 ps  scan_in[13] to u_engine_3/re_data_q[96]_reg/SI
+               hold   -21.9 ps  u_engine_1/u_decision/rpt_data[3]_reg/QN to u_report_stage_1/north_entry[3]_reg/D
+   fast func   setup -123.1 ps  scan_in[13] to u_engine_3/re_data_q[96]_reg/SI
+               hold   -23.0 ps  u_engine_2/u_decision/rpt_data[32]_reg/QN to u_report_stage_2/north_entry[32]_reg/D
+   engine port violations beyond those listed: 372 (slow func), 253 (slow shift), 448 (fast func), 447 (fast shift)
+
+The worst setup path is a scan input into a scan flop's SI pin, which the
+functional mode times through the cell although ``scan_en`` is held at
+0; the hold misses are the engines' report outputs into the report
+stages, which the top's repair rounds (engine clock lead, then hold
+repair) are for.
+
+Top on the final engine
+-----------------------
+
+The top's stages from the clock tree on were run again on the final
+engine's views and insertion delay (476.1, 338.2 and 260.8 ps). Its
+synthesis and placement stages had rerun first, with the same inputs,
+because the engine's placement views were written again when
+``flow/abstract.tcl`` changed and the top's synthesis then depended on
+their dates; the Makefile now hashes their content instead. Global route
+took 2,012 s, and detailed route ended with no marker.
+
+``signoff run signoff/pucch_top.toml -D stage=routed -D
+engine_view=final_views/pucch_engine`` (without drc, bench, coverage,
+mutants, gatesim, equiv, rtl and crossings, which the back end does not
+change) passes 17 checks, macros, lvs, ir (VDD 1.71%, VSS 2.04%), clocks
+and routing among them. A first run without ``-D engine_view`` timed the
+engines on their placement views and read 3.3 pF on each engine clock
+driver; it is not used. Open:
+
+* slack: setup -337.1 ps at SS, ``pass_in_data[275]`` into the west
+  passing-bus station (897 endpoints); output setup -78.9 ps; hold
+  -12.6 ps at FF on 251 endpoints, the engines' report outputs into the
+  report stages.
+* electrical: 847 pins over the slew limit at SS, worst 0.872 ns, on the
+  RE and passing-bus nets along the spine.
+* levels: the final engine's own run is SIGNOFF FAIL.
+
+IR split (``scripts/ir_split.py``): engine 0.474% plus top 2.042% is
+2.516% a rail, IR SPLIT PASS. The scan shift simulation passes on the
+routed top's netlist (four clk chains, one axi_clk chain, the 32 engine
+chains through their black boxes).
