@@ -30,11 +30,11 @@ typical-only views.
 
 | Target | Specification | Measured | Where |
 | --- | --- | --- | --- |
-| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | not met: final engine WNS -37.2 ps (151 endpoints, full sign-off run), its saturation ECO -26.8 ps (sign-off run); top routed WNS -263.0 ps before its repair rounds; flat -229.9 ps on an earlier pair (all on extracted parasitics) | `runs/final_engine.rst`, `runs/repair_rounds.rst`, `runs/top_final_engine.rst` |
+| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | not met: final engine WNS -37.2 ps (151 endpoints, full sign-off run), its saturation ECO -26.8 ps (sign-off run); top routed on the final engine's views WNS -337.1 ps before its repair rounds; flat -381.5 ps on that pair (all on extracted parasitics) | `runs/final_engine.rst` |
 | register clock | 614.4 MHz, `clk` divided by two, synchronous | constrained as a generated clock; timed at top placement | `constraints/` |
 | scan shift | 200 MHz | shift-mode SDC at 5 ns at both levels; chains flushed in simulation on the placed netlists, the final engine's and the routed top's | `constraints/`, `make scan-shift`, `runs/engine_extracted_balance.rst`, `runs/top_final_engine.rst` |
 | uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
-| hold at SS and FF | met | final engine met at every corner (+4.9 ps at FF, full sign-off run); top routed met at SS and -12.0 ps at FF before its repair rounds; flat -22.8 ps at SS and -27.1 ps at FF on an earlier pair | `runs/final_engine.rst`, `runs/repair_rounds.rst`, `runs/top_final_engine.rst` |
+| hold at SS and FF | met | final engine met at every corner (+4.9 ps at FF, full sign-off run); top routed on its views -0.2 ps at SS and -12.6 ps at FF before its repair rounds; flat -21.9 ps at SS and -23.0 ps at FF | `runs/final_engine.rst` |
 | detections per slot | 3,072 at least | 3,201 | bench `workload` |
 | PRB interval | 1,600 cycles at most | 1,537 | bench `workload` |
 | report latency | 2,560 cycles at most | 1,985 | bench `workload` |
@@ -45,11 +45,11 @@ typical-only views.
 | engine utilization | 54% at the start | 53.6% at floorplan, 61% final | `runs/engine_route.rst`, `runs/final_engine.rst` |
 | layers | engine M1-M5, top M1-M7, M8-M9 power | engine routed on M2-M5 (final and ECO), top on M2-M7, each with no router marker | `runs/final_engine.rst`, `runs/top_final_engine.rst` |
 | clock-pin slew | 60 ps at typical | engine registers 35.6 ps final, top registers 39.2 ps routed; skew at typical 66.2 ps in the final engine, 32.1 ps at the routed top | `runs/final_engine.rst`, `runs/top_final_engine.rst` |
-| static IR drop | 3% per rail (0.6% engine, 2.4% top) | met: final engine VDD 0.27%, VSS 0.47% (full sign-off run); top VDD 1.70%, VSS 2.04% (routed top of `runs/repair_rounds.rst`); 2.51% a rail in all | `runs/final_engine.rst`, `runs/repair_rounds.rst` |
+| static IR drop | 3% per rail (0.6% engine, 2.4% top) | met: final engine VDD 0.27%, VSS 0.47% (full sign-off run); top VDD 1.71%, VSS 2.04% (routed on the final engine's views); 2.52% a rail in all | `runs/final_engine.rst` |
 | engine size | about 26,000 cells (bar 78,000) | 76,421 synthesized, 88,430 final | `runs/engine_synthesis.rst`, `runs/final_engine.rst` |
 | top size | about 14,000 cells (bar 42,000) | 12,087 synthesized, 20,642 routed | `runs/top_placement.rst`, `runs/top_final_engine.rst` |
 | saturation ECO | at most 3% of engine cells | 381 of 88,430 cells changed (0.43%: 343 added, 14 resized, 24 threshold swaps) on the final engine, routed with no marker, setup -26.8 ps, hold met | `runs/final_engine.rst`, `runs/eco_saturation.rst` |
-| sign-off | SIGNOFF PASS at both levels and flat | not signed off: engine (first repair round) slack and electrical open; top routed gatesim, slack, electrical and levels open; flat timing fails | `signoff/pending`, `runs/repair_rounds.rst` |
+| sign-off | SIGNOFF PASS at both levels and flat | not signed off: final engine slack and electrical open; ECO engine slack open; top (routed, before repair) gatesim, slack, electrical and levels open; flat timing fails | `signoff/pending`, `runs/final_engine.rst` |
 
 ## Status
 
@@ -84,14 +84,15 @@ The design is **not signed off**. What is closed:
   cells that legalization moved listed as exceptions), equiv against the
   patched RTL and gatesim among them; setup misses by 26.8 ps
   (`runs/final_engine.rst`);
-* the top rebuilt from its floorplan with M8 straps at half the pitch,
-  through clock tree, global route (no overflow), detailed route (no
-  marker), fill, extraction and GDS with the engines merged. Its static
-  drop now meets its share (VDD 1.70%, VSS 2.04%), and its `signoff run`
-  on the routed database passes ir, lvs, macros, equiv, clocks, routing
-  and power among 17 checks (drc, bench, coverage, mutants and gatesim
-  were not run on it; they passed or failed as before on the earlier top,
-  `runs/top_final_engine.rst`);
+* the top with M8 straps at half the pitch, through clock tree, global
+  route, detailed route (no marker), fill, extraction and GDS with the
+  final engines merged, on the final engine's views and insertion delay.
+  Its `signoff run` on the routed database passes 17 checks, among them
+  macros, lvs, ir (VDD 1.71%, VSS 2.04%), clocks and routing (drc, bench,
+  coverage, mutants, gatesim, equiv, rtl and crossings were not run on
+  it; they passed or failed as before on an earlier top,
+  `runs/top_final_engine.rst`). Its first repair round's detailed route
+  had not converged at landing (`runs/final_engine.rst`);
 * the saturation ECO's patch, flag proof, database patch, make rules and
   sign-off configurations, with the ECO benches in CI
   (`runs/eco_saturation.rst`);
@@ -107,12 +108,14 @@ What is open, each with its figure in `signoff/pending`:
   slow corner, on paths from one register (`u_correlator/odd_term_reg`)
   whose buffer tree reaches every transform lane; its second repair round
   reached +10.8 ps on its estimates and lost 48 ps when every signal net
-  was routed again. The ECO engine misses by 26.8 ps. The routed top
-  missed setup by 263.0 ps on the passing bus into the west station,
-  whose registers the placer puts 300 um from their pins, and hold by
-  12.0 ps at the engines' report outputs, before its repair rounds. Flat
-  timing was last run on an earlier pair (-229.9 ps of setup, -27.1 ps of
-  hold). Slew misses remain (electrical);
+  was routed again. The ECO engine misses by 26.8 ps. The top routed on
+  the final engine's views misses setup by 337.1 ps on the passing bus
+  into the west station, whose registers the placer puts up to 300 um
+  from their pins, and hold by 12.6 ps at the engines' report outputs;
+  its repair rounds, which set the engine clock lead again and repair
+  both, have not finished. Flat timing on that pair reads -381.5 ps of
+  setup (a scan input into a scan flop's SI pin in the functional mode)
+  and -23.0 ps of hold. Slew misses remain (electrical);
 * holding the passing-bus stations near their pins: placement regions and
   a spread over stretches of the spine were tried and overflowed the
   global route (`runs/repair_rounds.rst`);
