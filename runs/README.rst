@@ -191,6 +191,16 @@ is an estimate. The commit is the one whose files reproduce the run.
      - 0 router markers
      - see record
      - 88,773
+   * - :doc:`final_engine` (top on the final engine's views)
+     - aebe2c8
+     - routed, extracted, GDS; sign-off run without drc; first repair round stopped in detailed route
+     - -337.1
+     - -50,740
+     - -12.6
+     - 3
+     - 0 router markers
+     - 3,416
+     - 20,399
    * - :doc:`rtl_freeze`
      - fdbfc44
      - RTL freeze
@@ -212,4 +222,6 @@ global route's, left to the detailed router, and its cell area is
 sign-off's, without the engines. The engine row of :doc:`repair_rounds`
 is its first repair round (``repaired``), whose hold is at the fast
 corner; the top row rests on the views of commit 99c0cca's engine. The
-rows of :doc:`final_engine` give hold at the fast corner.
+rows of :doc:`final_engine` give hold at the fast corner; its top row's
+overflow is the global route's, left to the detailed router, and its cell
+area is sign-off's, without the engines.

@@ -271,3 +271,39 @@ IR split (``scripts/ir_split.py``): engine 0.474% plus top 2.042% is
 2.516% a rail, IR SPLIT PASS. The scan shift simulation passes on the
 routed top's netlist (four clk chains, one axi_clk chain, the 32 engine
 chains through their black boxes).
+
+The top's first repair round on the final engine's views (``make
+build/pucch_top/final.gds``, THREADS=6), from the stage log:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Top
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Hold FF (ps)
+   * - routed, extracted
+     - -337.0 (986 endpoints)
+     - -0.2
+     - -12.6 (251 endpoints)
+   * - after the engine clock lead (one BUFx2)
+     - -337.0
+     - +27.4
+     - -2.0 (1 endpoint)
+   * - first round, on the estimate
+     - -95.6 (41 endpoints)
+     - +31.5
+     - +10.0
+
+The round added 989 cells, removed 49 and resized 260 (21,339 cells), and
+routed 2,334 touched nets globally. Its detailed route converges slowly,
+with markers concentrated in the middle of the spine (x = 300 to 450 um,
+y = 150 to 200 um; shorts and end-of-line spacing on M2 and M4): 38,863,
+8,994, 6,222, 4,151, 3,428, 2,933, 2,602, 2,376, 2,212, 1,900, 1,394,
+829 and 662 after the first thirteen passes, about ten minutes a pass; it
+was stopped at landing, so the top has no repaired database yet. The touched nets are
+routed globally by a fresh ``global_route`` with a net list, which likely
+does not count the other nets' kept guides as usage, so their guides run
+through the crowded spine; on the engine, with fewer and shorter touched
+nets, the same route converged.
