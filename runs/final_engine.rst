@@ -301,8 +301,9 @@ routed 2,334 touched nets globally. Its detailed route converges slowly,
 with markers concentrated in the middle of the spine (x = 300 to 450 um,
 y = 150 to 200 um; shorts and end-of-line spacing on M2 and M4): 38,863,
 8,994, 6,222, 4,151, 3,428, 2,933, 2,602, 2,376, 2,212, 1,900, 1,394,
-829 and 662 after the first thirteen passes, about ten minutes a pass; it
-was stopped at landing, so the top has no repaired database yet. The touched nets are
+829, 662 and 479 after the first fourteen passes, ten to fifteen minutes
+a pass; it was stopped at landing, so the top has no repaired database
+yet. The touched nets are
 routed globally by a fresh ``global_route`` with a net list, which likely
 does not count the other nets' kept guides as usage, so their guides run
 through the crowded spine; on the engine, with fewer and shorter touched
