@@ -100,7 +100,7 @@ build/pucch_top/hash/eco: FORCE $(engine_eco_views)
 
 build/pucch_top/eco.odb: build/pucch_top/final.odb build/pucch_top/hash/eco
 	@rm -f $@ build/pucch_top/eco.gds
-	$(call run_stage,pucch_top,eco,env $(eco_top_env) $(OPENROAD) eco/top_eco.tcl)
+	$(call run_stage,pucch_top,eco_saturation,env $(eco_top_env) $(OPENROAD) eco/top_eco.tcl)
 
 build/pucch_top/eco.gds build/pucch_top/eco.spef build/pucch_top/eco.v build/pucch_top/eco.def: \
     build/pucch_top/eco.odb

@@ -127,7 +127,15 @@ read_sdc $::env(SDC_FILE)
 source $kit/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+# the layer adjustments of the level's global route stage
+# (eco_layer_adjustments, pairs of layer range and share), so that a
+# global route here sees the capacity that the stage saw
+if {![info exists eco_layer_adjustments]} {
+    set eco_layer_adjustments [list [join $signal_layers -] 0.25]
+}
+foreach {layers share} $eco_layer_adjustments {
+    set_global_routing_layer_adjustment $layers $share
+}
 step_done load
 
 report_corner_slack before
@@ -459,8 +467,26 @@ step_done wires
 # fourth. On the top the router's congestion passes went on for over 25
 # minutes, so they stop after ten and leave what overflows to the detailed
 # router.
+# A level may instead route every net globally afresh (eco_global_route
+# "all", with eco_congestion_iterations passes), as its global route stage
+# does. A global route given a list of nets builds its grid from those nets
+# alone: on the top the 2,334 nets of the first round were routed as if the
+# spine were empty, and the detailed router still had 479 markers after
+# fourteen passes. An incremental route around the stored guides of the
+# other nets, tried there next, was still in its maze passes after 33
+# minutes (the top's full route takes 32).
+if {![info exists eco_global_route]} {
+    set eco_global_route [expr {$eco_parasitics eq "global_routing" ? "incremental" : "nets"}]
+}
+if {$eco_global_route ni {incremental nets all}} {
+    error "eco_global_route must be incremental, nets or all, not $eco_global_route"
+}
 if {$eco_parasitics eq "global_routing"} {
     global_route -end_incremental -allow_congestion -congestion_report_file $out/${result}_congestion.rpt
+} elseif {$eco_global_route eq "all"} {
+    pin_access
+    global_route -allow_congestion -congestion_iterations $eco_congestion_iterations -verbose \
+        -congestion_report_file $out/${result}_congestion.rpt
 } else {
     # The nets go to the router as database objects: set_nets_to_route
     # looks names up in the timing graph, which finds no escaped name

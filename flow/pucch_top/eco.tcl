@@ -3,10 +3,14 @@
 # The top's own cells are few (about 20,000), so setup repair works through
 # every failing endpoint rather than the worst path alone. Inside an
 # incremental global route that repair stopped on a rebuffered net
-# (GRT-0013), so both rounds estimate changed nets from placement and route
-# globally afresh once the cells are placed.
+# (GRT-0013), so both rounds estimate changed nets from placement, and once
+# the cells are placed every net is routed globally afresh, with the
+# settings of the top's global route stage (flow/top_global_route.tcl).
 set eco_repair_tns 100
 set eco_parasitics placement
+set eco_global_route all
+set eco_congestion_iterations 20
+set eco_layer_adjustments {M2-M5 0.20 M6-M7 0.10}
 
 # A full global route of the top takes the clock nets on detours, which the
 # global route stage mends by routing them alone. The repair rounds keep the
