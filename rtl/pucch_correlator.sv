@@ -181,14 +181,10 @@ module pucch_correlator
   // each antenna and m mod 3 the accumulators keep the sum and difference of
   // the terms with n mod 4 in {0, 2} and in {1, 3}. one butterfly in the drain
   // gives the twelve shifts, every term added once as in the plain sum
-  logic            first_term;
-  logic            odd_term;
   logic            minus_term;
   logic [2:1][2:0] rotation;
 
   always_ff @(posedge clk) begin
-    first_term <= stage_step[3] < 4'd2;
-    odd_term <= stage_step[3][0];
     minus_term <= stage_step[3][1];
     for (int m3 = 1; m3 < 3; m3++)
       rotation[m3] <= 3'(1) << ((m3 * (32'(stage_step[3]) % 3)) % 3);
@@ -203,6 +199,18 @@ module pucch_correlator
   for (genvar a = 0; a < 4; a++) begin : g_antenna
     logic even_clk;
     logic odd_clk;
+    logic first_term;
+    logic odd_term;
+
+    // each antenna's term selects come from their own registers, placed
+    // with its accumulators: a single pair drove the select of every
+    // accumulator through a tree that spanned the correlator. keep holds
+    // the copies apart in synthesis, which would merge them
+    (* keep *)
+    always_ff @(posedge clk) begin
+      first_term <= stage_step[3] < 4'd2;
+      odd_term <= stage_step[3][0];
+    end
 
     clock_gate u_even_gate (
       .clk      (clk),
@@ -290,15 +298,23 @@ module pucch_correlator
     logic signed [20:0] difference_q;
     logic signed [20:0] odd_difference_i;
     logic signed [20:0] odd_difference_q;
+    logic [1:0]         antenna;
 
-    assign sum_i = 21'(even_sum[drain_antenna][m3][0]);
-    assign sum_q = 21'(even_sum[drain_antenna][m3][1]);
-    assign odd_i = 21'(odd_sum[drain_antenna][m3][0]);
-    assign odd_q = 21'(odd_sum[drain_antenna][m3][1]);
-    assign difference_i = 21'(even_difference[drain_antenna][m3][0]);
-    assign difference_q = 21'(even_difference[drain_antenna][m3][1]);
-    assign odd_difference_i = 21'(odd_difference[drain_antenna][m3][0]);
-    assign odd_difference_q = 21'(odd_difference[drain_antenna][m3][1]);
+    // each group's copy of drain_antenna, held apart in synthesis as the
+    // term selects are: the shared register also drove every
+    // accumulator's term select, and its tree limited the drain
+    (* keep *)
+    always_ff @(posedge clk)
+      antenna <= stage_step[3][1:0];
+
+    assign sum_i = 21'(even_sum[antenna][m3][0]);
+    assign sum_q = 21'(even_sum[antenna][m3][1]);
+    assign odd_i = 21'(odd_sum[antenna][m3][0]);
+    assign odd_q = 21'(odd_sum[antenna][m3][1]);
+    assign difference_i = 21'(even_difference[antenna][m3][0]);
+    assign difference_q = 21'(even_difference[antenna][m3][1]);
+    assign odd_difference_i = 21'(odd_difference[antenna][m3][0]);
+    assign odd_difference_q = 21'(odd_difference[antenna][m3][1]);
 
     always_ff @(posedge transform_clk) begin
       transformed[M0][0] <= sum_i + odd_i;

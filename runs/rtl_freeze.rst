@@ -36,4 +36,23 @@ coverage pragma. Coverage and mutants run in CI at both levels.
 Changes after the freeze
 ------------------------
 
-None.
+Term and antenna selects of the correlator (``rtl/pucch_correlator.sv``)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Reason: the final engine's worst-path report at the slow corner
+(``final_timing_slow.rpt`` of :doc:`final_engine`). Setup misses by
+37.2 ps on 151 endpoints, and every one of the worst paths starts at
+``u_correlator/odd_term_reg``. Synthesis had merged ``odd_term`` with
+``stage_step[4][0]``, the low bit of ``drain_antenna``, since both load
+``stage_step[3][0]``, so one register drove the term select of all 24
+accumulator pairs and the antenna select of the three drain butterflies.
+Its buffer tree spans the correlator: ``wire17541`` (BUFx16f, 41 loads,
+71 fF) ends at a NOR2 that takes 151.6 ps on the slew of the long net.
+
+Change: each antenna's accumulators take ``first_term`` and ``odd_term``
+from a pair of registers of their own, and each drain butterfly takes the
+antenna select from its own two-bit copy of ``stage_step[4][1:0]``. The
+copies carry ``(* keep *)``, without which synthesis merges them again.
+The function is unchanged: every copy loads the same bits of
+``stage_step[3]`` on every cycle.
+
