@@ -5,7 +5,7 @@
 
 .PHONY: eco-rtl eco-synth
 
-eco_patches := eco/saturation.patch eco/assertion_guard.patch
+eco_patches := eco/saturation.patch
 eco_sources := $(sort $(wildcard rtl/*.sv rtl/macros/*.sv))
 
 # patched copy of the RTL

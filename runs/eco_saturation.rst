@@ -29,7 +29,9 @@ states of its inputs; the rule runs it on the netlist before the patch.
 A table with one polarity flipped, one net swapped and one row removed
 fails it with six differences.
 
-``eco/assertion_guard.patch`` changes the engine's assertion guard only.
+``eco/assertion_guard.patch`` changed the engine's assertion guard only;
+the change is now in the RTL itself (:doc:`rtl_freeze`), and the ECO
+carries the saturation patch alone.
 From the all-ones start of gate simulation, the engine's pipelined reset
 is high for one cycle and set the old one-bit guard, so the assertions ran
 on the random state before the real reset came, and the top's gate

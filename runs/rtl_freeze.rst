@@ -56,3 +56,22 @@ copies carry ``(* keep *)``, without which synthesis merges them again.
 The function is unchanged: every copy loads the same bits of
 ``stage_step[3]`` on every cycle.
 
+Assertion guards of the decision unit and the grid buffer
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Reason: a failing test. The top's gate-level simulation (``signoff run``,
+gatesim) fails in every run at 2 ns on the ``double_credit`` assertion of
+an engine's decision unit: from the all-ones start the engine's pipelined
+reset is high for one cycle and sets the one-bit guard, so the assertions
+run on the random state before the real reset arrives
+(:doc:`eco_saturation`).
+
+Change: the guard of ``rtl/pucch_decision.sv`` and
+``rtl/pucch_grid_buf.sv`` needs four cycles of reset (the specified
+minimum is eight) and then a 32-bit mark, as the saturation ECO's
+assertion patch had it; that patch is dropped from the ECO. Synthesis
+ignores assertions, so no cell comes from either guard. With the patch,
+all 12 gate-level runs of the synthesized top passed from every start
+(:doc:`eco_saturation`); the top's gate-level run on this RTL has not been
+made yet.
+
