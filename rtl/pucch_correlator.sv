@@ -181,14 +181,6 @@ module pucch_correlator
   // each antenna and m mod 3 the accumulators keep the sum and difference of
   // the terms with n mod 4 in {0, 2} and in {1, 3}. one butterfly in the drain
   // gives the twelve shifts, every term added once as in the plain sum
-  logic            minus_term;
-  logic [2:1][2:0] rotation;
-
-  always_ff @(posedge clk) begin
-    minus_term <= stage_step[3][1];
-    for (int m3 = 1; m3 < 3; m3++)
-      rotation[m3] <= 3'(1) << ((m3 * (32'(stage_step[3]) % 3)) % 3);
-  end
 
   // accumulators by antenna, m mod 3 and part
   logic signed [19:0] even_sum [4][3][2];
@@ -199,29 +191,27 @@ module pucch_correlator
   for (genvar a = 0; a < 4; a++) begin : g_antenna
     logic even_clk;
     logic odd_clk;
-    logic first_term;
-    logic odd_term;
+    logic odd_gate;
 
-    // each antenna's term selects come from their own registers, placed
-    // with its accumulators: a single pair drove the select of every
-    // accumulator through a tree that spanned the correlator. keep holds
-    // the copies apart in synthesis, which would merge them
+    // the term selects come from registers of their own, one for this
+    // antenna's clock gates and a set for each of its groups below: a
+    // single set drove the selects of every accumulator through trees
+    // that spanned the correlator. keep holds the copies apart in
+    // synthesis, which would merge them
     (* keep *)
-    always_ff @(posedge clk) begin
-      first_term <= stage_step[3] < 4'd2;
-      odd_term <= stage_step[3][0];
-    end
+    always_ff @(posedge clk)
+      odd_gate <= stage_step[3][0];
 
     clock_gate u_even_gate (
       .clk      (clk),
-      .enable   (accumulate && !odd_term),
+      .enable   (accumulate && !odd_gate),
       .scan_en  (scan_en),
       .gated_clk(even_clk)
     );
 
     clock_gate u_odd_gate (
       .clk      (clk),
-      .enable   (accumulate && odd_term),
+      .enable   (accumulate && odd_gate),
       .scan_en  (scan_en),
       .gated_clk(odd_clk)
     );
@@ -229,6 +219,16 @@ module pucch_correlator
     for (genvar m3 = 0; m3 < 3; m3++) begin : g_group
       logic [1:0][16:0] term;
       logic [1:0]       negate;
+      logic             first_term;
+      logic             odd_term;
+      logic             minus_term;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        first_term <= stage_step[3] < 4'd2;
+        odd_term <= stage_step[3][0];
+        minus_term <= stage_step[3][1];
+      end
 
       // B0, B1 turned once or B2 turned twice, by t mod 3
       if (m3 == 0) begin : g_plain
@@ -236,11 +236,17 @@ module pucch_correlator
         assign term[1] = basis[a][1];
         assign negate = 2'b00;
       end else begin : g_turned
-        assign term[0] = ({17{rotation[m3][0]}} & basis[a][0]) | ({17{rotation[m3][1]}} & basis[a][3])
-                       | ({17{rotation[m3][2]}} & basis[a][4]);
-        assign term[1] = ({17{rotation[m3][0]}} & basis[a][1]) | ({17{rotation[m3][1]}} & basis[a][2])
-                       | ({17{rotation[m3][2]}} & basis[a][5]);
-        assign negate = {rotation[m3][1] || rotation[m3][2], rotation[m3][2]};
+        logic [2:0] rotation;
+
+        (* keep *)
+        always_ff @(posedge clk)
+          rotation <= 3'(1) << ((m3 * (32'(stage_step[3]) % 3)) % 3);
+
+        assign term[0] = ({17{rotation[0]}} & basis[a][0]) | ({17{rotation[1]}} & basis[a][3])
+                       | ({17{rotation[2]}} & basis[a][4]);
+        assign term[1] = ({17{rotation[0]}} & basis[a][1]) | ({17{rotation[1]}} & basis[a][2])
+                       | ({17{rotation[2]}} & basis[a][5]);
+        assign negate = {rotation[1] || rotation[2], rotation[2]};
       end
 
       for (genvar part = 0; part < 2; part++) begin : g_part

@@ -75,3 +75,26 @@ all 12 gate-level runs of the synthesized top passed from every start
 (:doc:`eco_saturation`); the top's gate-level run on this RTL has not been
 made yet.
 
+Term selects of each accumulator group (``rtl/pucch_correlator.sv``)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Reason: the worst-path report of the engine built on the change above
+(``final_timing_slow.rpt`` of :doc:`engine_select_copies`). Setup misses
+by 21.8 ps on 44 endpoints, and the worst paths start at
+``u_correlator/g_antenna[2].odd_term_reg``: one antenna's copy still
+drives 240 selects, through a tree of four levels (232 ps from its clock
+pin to the last buffer, BUFx16f with 44 loads and 60 fF) and an AO21 that
+takes 114 ps on that net. ``minus_term`` and ``rotation`` fan out in the
+same way over every antenna, and ``minus_term`` (named
+``negate_difference`` in the netlist) starts paths within 10 ps of the
+worst.
+
+Change: each of the twelve accumulator groups takes ``first_term``,
+``odd_term``, ``minus_term`` and, where it turns its terms, ``rotation``
+from registers of its own, about 80 selects each; each antenna's clock
+gates take ``odd_term`` from one more copy. All carry ``(* keep *)``.
+Every copy loads the same bits of ``stage_step[3]`` on every cycle, so
+the function is unchanged. This change has been synthesized and placed
+(placement slack +17.1 ps against +12.4 ps before it, no correlator path
+among the worst) but not routed; its routed timing is not known.
+
