@@ -181,18 +181,6 @@ module pucch_correlator
   // each antenna and m mod 3 the accumulators keep the sum and difference of
   // the terms with n mod 4 in {0, 2} and in {1, 3}. one butterfly in the drain
   // gives the twelve shifts, every term added once as in the plain sum
-  logic            first_term;
-  logic            odd_term;
-  logic            minus_term;
-  logic [2:1][2:0] rotation;
-
-  always_ff @(posedge clk) begin
-    first_term <= stage_step[3] < 4'd2;
-    odd_term <= stage_step[3][0];
-    minus_term <= stage_step[3][1];
-    for (int m3 = 1; m3 < 3; m3++)
-      rotation[m3] <= 3'(1) << ((m3 * (32'(stage_step[3]) % 3)) % 3);
-  end
 
   // accumulators by antenna, m mod 3 and part
   logic signed [19:0] even_sum [4][3][2];
@@ -203,17 +191,27 @@ module pucch_correlator
   for (genvar a = 0; a < 4; a++) begin : g_antenna
     logic even_clk;
     logic odd_clk;
+    logic odd_gate;
+
+    // the term selects come from registers of their own, one for this
+    // antenna's clock gates and a set for each of its groups below: a
+    // single set drove the selects of every accumulator through trees
+    // that spanned the correlator. keep holds the copies apart in
+    // synthesis, which would merge them
+    (* keep *)
+    always_ff @(posedge clk)
+      odd_gate <= stage_step[3][0];
 
     clock_gate u_even_gate (
       .clk      (clk),
-      .enable   (accumulate && !odd_term),
+      .enable   (accumulate && !odd_gate),
       .scan_en  (scan_en),
       .gated_clk(even_clk)
     );
 
     clock_gate u_odd_gate (
       .clk      (clk),
-      .enable   (accumulate && odd_term),
+      .enable   (accumulate && odd_gate),
       .scan_en  (scan_en),
       .gated_clk(odd_clk)
     );
@@ -221,6 +219,16 @@ module pucch_correlator
     for (genvar m3 = 0; m3 < 3; m3++) begin : g_group
       logic [1:0][16:0] term;
       logic [1:0]       negate;
+      logic             first_term;
+      logic             odd_term;
+      logic             minus_term;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        first_term <= stage_step[3] < 4'd2;
+        odd_term <= stage_step[3][0];
+        minus_term <= stage_step[3][1];
+      end
 
       // B0, B1 turned once or B2 turned twice, by t mod 3
       if (m3 == 0) begin : g_plain
@@ -228,11 +236,17 @@ module pucch_correlator
         assign term[1] = basis[a][1];
         assign negate = 2'b00;
       end else begin : g_turned
-        assign term[0] = ({17{rotation[m3][0]}} & basis[a][0]) | ({17{rotation[m3][1]}} & basis[a][3])
-                       | ({17{rotation[m3][2]}} & basis[a][4]);
-        assign term[1] = ({17{rotation[m3][0]}} & basis[a][1]) | ({17{rotation[m3][1]}} & basis[a][2])
-                       | ({17{rotation[m3][2]}} & basis[a][5]);
-        assign negate = {rotation[m3][1] || rotation[m3][2], rotation[m3][2]};
+        logic [2:0] rotation;
+
+        (* keep *)
+        always_ff @(posedge clk)
+          rotation <= 3'(1) << ((m3 * (32'(stage_step[3]) % 3)) % 3);
+
+        assign term[0] = ({17{rotation[0]}} & basis[a][0]) | ({17{rotation[1]}} & basis[a][3])
+                       | ({17{rotation[2]}} & basis[a][4]);
+        assign term[1] = ({17{rotation[0]}} & basis[a][1]) | ({17{rotation[1]}} & basis[a][2])
+                       | ({17{rotation[2]}} & basis[a][5]);
+        assign negate = {rotation[1] || rotation[2], rotation[2]};
       end
 
       for (genvar part = 0; part < 2; part++) begin : g_part
@@ -290,15 +304,23 @@ module pucch_correlator
     logic signed [20:0] difference_q;
     logic signed [20:0] odd_difference_i;
     logic signed [20:0] odd_difference_q;
+    logic [1:0]         antenna;
 
-    assign sum_i = 21'(even_sum[drain_antenna][m3][0]);
-    assign sum_q = 21'(even_sum[drain_antenna][m3][1]);
-    assign odd_i = 21'(odd_sum[drain_antenna][m3][0]);
-    assign odd_q = 21'(odd_sum[drain_antenna][m3][1]);
-    assign difference_i = 21'(even_difference[drain_antenna][m3][0]);
-    assign difference_q = 21'(even_difference[drain_antenna][m3][1]);
-    assign odd_difference_i = 21'(odd_difference[drain_antenna][m3][0]);
-    assign odd_difference_q = 21'(odd_difference[drain_antenna][m3][1]);
+    // each group's copy of drain_antenna, held apart in synthesis as the
+    // term selects are: the shared register also drove every
+    // accumulator's term select, and its tree limited the drain
+    (* keep *)
+    always_ff @(posedge clk)
+      antenna <= stage_step[3][1:0];
+
+    assign sum_i = 21'(even_sum[antenna][m3][0]);
+    assign sum_q = 21'(even_sum[antenna][m3][1]);
+    assign odd_i = 21'(odd_sum[antenna][m3][0]);
+    assign odd_q = 21'(odd_sum[antenna][m3][1]);
+    assign difference_i = 21'(even_difference[antenna][m3][0]);
+    assign difference_q = 21'(even_difference[antenna][m3][1]);
+    assign odd_difference_i = 21'(odd_difference[antenna][m3][0]);
+    assign odd_difference_q = 21'(odd_difference[antenna][m3][1]);
 
     always_ff @(posedge transform_clk) begin
       transformed[M0][0] <= sum_i + odd_i;

@@ -36,4 +36,65 @@ coverage pragma. Coverage and mutants run in CI at both levels.
 Changes after the freeze
 ------------------------
 
-None.
+Term and antenna selects of the correlator (``rtl/pucch_correlator.sv``)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Reason: the final engine's worst-path report at the slow corner
+(``final_timing_slow.rpt`` of :doc:`final_engine`). Setup misses by
+37.2 ps on 151 endpoints, and every one of the worst paths starts at
+``u_correlator/odd_term_reg``. Synthesis had merged ``odd_term`` with
+``stage_step[4][0]``, the low bit of ``drain_antenna``, since both load
+``stage_step[3][0]``, so one register drove the term select of all 24
+accumulator pairs and the antenna select of the three drain butterflies.
+Its buffer tree spans the correlator: ``wire17541`` (BUFx16f, 41 loads,
+71 fF) ends at a NOR2 that takes 151.6 ps on the slew of the long net.
+
+Change: each antenna's accumulators take ``first_term`` and ``odd_term``
+from a pair of registers of their own, and each drain butterfly takes the
+antenna select from its own two-bit copy of ``stage_step[4][1:0]``. The
+copies carry ``(* keep *)``, without which synthesis merges them again.
+The function is unchanged: every copy loads the same bits of
+``stage_step[3]`` on every cycle.
+
+Assertion guards of the decision unit and the grid buffer
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Reason: a failing test. The top's gate-level simulation (``signoff run``,
+gatesim) fails in every run at 2 ns on the ``double_credit`` assertion of
+an engine's decision unit: from the all-ones start the engine's pipelined
+reset is high for one cycle and sets the one-bit guard, so the assertions
+run on the random state before the real reset arrives
+(:doc:`eco_saturation`).
+
+Change: the guard of ``rtl/pucch_decision.sv`` and
+``rtl/pucch_grid_buf.sv`` needs four cycles of reset (the specified
+minimum is eight) and then a 32-bit mark, as the saturation ECO's
+assertion patch had it; that patch is dropped from the ECO. Synthesis
+ignores assertions, so no cell comes from either guard. With the patch,
+all 12 gate-level runs of the synthesized top passed from every start
+(:doc:`eco_saturation`); the top's gate-level run on this RTL has not been
+made yet.
+
+Term selects of each accumulator group (``rtl/pucch_correlator.sv``)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Reason: the worst-path report of the engine built on the change above
+(``final_timing_slow.rpt`` of :doc:`engine_select_copies`). Setup misses
+by 21.8 ps on 44 endpoints, and the worst paths start at
+``u_correlator/g_antenna[2].odd_term_reg``: one antenna's copy still
+drives 240 selects, through a tree of four levels (232 ps from its clock
+pin to the last buffer, BUFx16f with 44 loads and 60 fF) and an AO21 that
+takes 114 ps on that net. ``minus_term`` and ``rotation`` fan out in the
+same way over every antenna, and ``minus_term`` (named
+``negate_difference`` in the netlist) starts paths within 10 ps of the
+worst.
+
+Change: each of the twelve accumulator groups takes ``first_term``,
+``odd_term``, ``minus_term`` and, where it turns its terms, ``rotation``
+from registers of its own, about 80 selects each; each antenna's clock
+gates take ``odd_term`` from one more copy. All carry ``(* keep *)``.
+Every copy loads the same bits of ``stage_step[3]`` on every cycle, so
+the function is unchanged. This change has been synthesized and placed
+(placement slack +17.1 ps against +12.4 ps before it, no correlator path
+among the worst) but not routed; its routed timing is not known.
+
