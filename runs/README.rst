@@ -201,6 +201,36 @@ is an estimate. The commit is the one whose files reproduce the run.
      - 0 router markers
      - 3,416
      - 20,399
+   * - :doc:`top_final` (top, first round)
+     - 5a3aa94
+     - repaired, routed, extracted, GDS
+     - -250.2
+     - -26,402
+     - +7.3
+     - 3
+     - 0 router markers
+     - n/a
+     - 21,339
+   * - :doc:`top_final` (top, second round)
+     - 5a3aa94
+     - final, routed, extracted, GDS; full sign-off run
+     - -207.7
+     - -17,440
+     - +9.5
+     - 4
+     - 0 router markers
+     - n/a
+     - 21,506
+   * - :doc:`engine_select_copies`
+     - 584dcf7
+     - final (both repair rounds), routed, extracted, GDS
+     - -21.8
+     - -445
+     - +9.1
+     - n/a
+     - 0 router markers
+     - n/a
+     - 84,639
    * - :doc:`rtl_freeze`
      - fdbfc44
      - RTL freeze
@@ -224,4 +254,8 @@ is its first repair round (``repaired``), whose hold is at the fast
 corner; the top row rests on the views of commit 99c0cca's engine. The
 rows of :doc:`final_engine` give hold at the fast corner; its top row's
 overflow is the global route's, left to the detailed router, and its cell
-area is sign-off's, without the engines.
+area is sign-off's, without the engines. The rows of :doc:`top_final` give hold at the fast corner and the
+overflow of their rounds' global route, left to the detailed router; the
+second round's setup and TNS are the sign-off run's. The row of
+:doc:`engine_select_copies` is from the stage log, hold at the fast
+corner.

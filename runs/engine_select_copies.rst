@@ -14,8 +14,7 @@ of its own. The flow scripts are those of commit 3ee0e59, whose engine
 path is the same as the later commit that changes ``flow/eco.tcl`` for
 the top alone. Figures are from the stage logs' ``slack`` lines at both
 corners on each stage's extraction. No ``signoff run`` beyond the
-functional checks has been made on this engine yet (one was started and
-stopped for memory, below).
+functional checks was completed on this engine (below).
 
 Functional checks on the change
 -------------------------------
@@ -94,8 +93,11 @@ routed.
 Not run
 -------
 
-* The full ``signoff run`` of this engine: started with three jobs beside
-  the top's runs, it was stopped after lvs, equiv, grid, placement,
-  design, structure and size had passed, when free memory fell to 3 GB.
+* The full ``signoff run`` of this engine. Started with three jobs beside
+  the top's runs, it was stopped when free memory fell to 3 GB; started
+  again with two, it was stopped to free cores and memory for the top's
+  sign-off runs. Before that, size, design, structure, grid, crossings,
+  lvs, placement and equiv had passed; slack, electrical, drc and the
+  rest were not reached.
 * The saturation ECO, the views for the top and the top built on them:
   the top of :doc:`top_final` stands on the engine of :doc:`final_engine`.

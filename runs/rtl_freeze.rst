@@ -56,6 +56,10 @@ copies carry ``(* keep *)``, without which synthesis merges them again.
 The function is unchanged: every copy loads the same bits of
 ``stage_step[3]`` on every cycle.
 
+Result: bench, coverage and mutants pass as before. The engine built on
+it misses setup by 21.8 ps on 44 endpoints after both repair rounds,
+against 37.2 ps on 151 (:doc:`engine_select_copies`).
+
 Assertion guards of the decision unit and the grid buffer
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
