@@ -31,15 +31,15 @@ pucch_engine_eco,wire_length_um,505873
 pucch_top,bench_detections_per_slot,3201
 pucch_top,bench_prb_interval_cycles,1537
 pucch_top,bench_report_latency_cycles,1985
-pucch_top,cell_area_um2,3441.51
+pucch_top,cell_area_um2,3705.23
 pucch_top,core_area_um2,282511
 pucch_top,die_area_um2,282511
 pucch_top,excepted_endpoints,0
 pucch_top,exceptions,1
-pucch_top,hold_slack_ns,-0.015675
+pucch_top,hold_slack_ns,0.009475
 pucch_top,period_ns,0.8138
-pucch_top,power_mw,562.83
-pucch_top,setup_slack_ns,-0.212382
+pucch_top,power_mw,566.911
+pucch_top,setup_slack_ns,-0.207697
 pucch_top,synth_cells,12087
 pucch_top,timed_endpoints,23198
-pucch_top,wire_length_um,756952
+pucch_top,wire_length_um,809921
