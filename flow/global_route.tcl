@@ -20,7 +20,10 @@ set_dont_use $dont_use_cells
 
 # routing resources, held to M5
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+# With the correlator's copied selects, a share of 0.25 left 50 edges
+# overflowing at the corr buffers' corners, where the lanes' wires turn to
+# the pins on the macros' west edges (x 57 to 61 um, most on M4).
+set_global_routing_layer_adjustment [join $signal_layers -] 0.20
 
 pin_access
 global_route -congestion_report_file $out/congestion.rpt -verbose

@@ -7,6 +7,9 @@
 set eco_clock_balance [expr {$eco_round == 1}]
 set eco_macro_keep 6.0
 
+# the layer adjustment of the global route stage
+set eco_layer_adjustments {M2-M5 0.20}
+
 # The second round estimates from placement and so repairs every failing
 # endpoint at little cost.
 if {$eco_round > 1} {
