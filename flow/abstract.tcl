@@ -15,6 +15,41 @@ file mkdir $views
 if {$view eq "lef"} {
     read_db $out/$stage.odb
     write_abstract_lef -bloat_occupied_layers $views/$level.lef
+
+    # obstructions over the whole outline
+    # The bloated obstructions end where the block's own shapes end, 0.41 um
+    # short of the east edge at final and 0.34 um after the saturation ECO,
+    # and a top wire routed in that strip shorted to the ECO's engine. Each
+    # obstruction is widened to the outline, so that no top wire runs inside
+    # the block on its layers and an ECO within the outline meets none.
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set outline [format "RECT  %g %g %g %g ;" [expr {[$die xMin] / double($dbu)}] \
+        [expr {[$die yMin] / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+    set file [open $views/$level.lef]
+    set lines [split [read $file] \n]
+    close $file
+    set in_obs 0
+    set widened 0
+    set result {}
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obs 1
+        } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+            set in_obs 0
+        } elseif {$in_obs && [regexp {^\s*RECT\s} $line]} {
+            set line "     $outline"
+            incr widened
+        }
+        lappend result $line
+    }
+    if {!$widened} {
+        error "no obstruction found in $views/$level.lef"
+    }
+    set file [open $views/$level.lef w]
+    puts -nonewline $file [join $result \n]
+    close $file
+    puts "obstructions widened to the outline: $widened"
 } else {
     read_timing $view
     read_db $out/$stage.odb
