@@ -56,6 +56,7 @@ hooks_3_pdn := pdn
 # The top places its pins on tracks that its grid leaves clear.
 pucch_top_hooks_2_floorplan := floorplan
 pucch_top_hooks_3_pdn := pdn pdn_post pins
+pucch_top_hooks_5_gpl := place
 
 rtl_files = $(or $($1_RTL),$(shell python3 flow/design_files.py $1))
 view_files = $(foreach corner,slow typical fast,$(subst CORNER,$(corner),$($1_VIEWS)))

@@ -24,6 +24,8 @@ if {$pins_over_macros} {
     puts "pins moved to the rows for placement: [llength $moved_pins]"
 }
 
+level_hook place
+
 global_placement \
     -timing_driven \
     -density $place_density \
@@ -31,6 +33,17 @@ global_placement \
     -pad_right $place_padding
 
 shift_pin_shapes $moved_pins -1
+
+# Fences of the level's hook serve global placement alone. Legalization then
+# keeps their cells where they stand, and check_placement stops on a fenced
+# design with a vector range check.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -536,7 +536,12 @@ write_db $out/9_cts_tree.odb
 set before [llength [$block getInsts]]
 repair_timing -setup -setup_margin 0
 set after_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+# An input port's hold counts its budget from the registers' mean arrival
+# without common-path credit, so a register beside its pin needs about the
+# derates' spread of the tree (130 ps at the slow corner) of delay. The
+# west station, fenced beside the passing bus's pins, needs that on each of
+# its 513 inputs: 10% of the cells (1,988 buffers) left -15.8 ps.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 25
 set hold_buffers 0
 foreach inst [$block getInsts] {
     if {[string match hold* [$inst getName]]} {
@@ -545,8 +550,10 @@ foreach inst [$block getInsts] {
 }
 puts "setup repair cells: [expr {$after_setup - $before}], hold buffers: $hold_buffers"
 
+# The west station's hold buffers pile up at the west end of the spine, and
+# 196 of them found no site within the default 27 um (500 sites).
 puts "cells moved onto the rows: [onto_rows]"
-detailed_placement
+detailed_placement -max_displacement {150 30}
 optimize_mirroring
 check_placement -verbose
 
