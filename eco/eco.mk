@@ -51,9 +51,7 @@ build/pucch_engine_eco/synth.v: build/pucch_engine_eco/hash/synth $(pucch_engine
 eco-synth: build/pucch_engine_eco/synth.v
 
 # saturation select on the engine's final database
-# The flag table is proven again on the final netlist ahead of the patch,
-# since the patch takes the flags by name.
-eco_saturation_inputs := eco/saturation.tcl eco/saturation_flags.txt eco/saturation_flags.py
+eco_saturation_inputs := eco/saturation.tcl
 eco_engine_env = $(call stage_env,pucch_engine) ECO_INPUT=final ECO_OUTPUT=eco ECO_ROUND=3 ECO_REROUTE=signal \
     ECO_PATCH=eco/saturation.tcl
 
@@ -63,7 +61,6 @@ build/pucch_engine/hash/eco: FORCE
 
 build/pucch_engine/eco.odb: build/pucch_engine/final.odb build/pucch_engine/final.v build/pucch_engine/hash/eco
 	@rm -f $@ build/pucch_engine/eco.gds
-	python3 eco/saturation_flags.py build/pucch_engine/final.v --check eco/saturation_flags.txt
 	$(call run_stage,pucch_engine,eco_saturation,env $(eco_engine_env) $(OPENROAD) flow/eco.tcl)
 
 build/pucch_engine/eco.gds build/pucch_engine/eco.spef build/pucch_engine/eco.v build/pucch_engine/eco.def: \

@@ -2,10 +2,11 @@
 #
 # A value whose overflow flag is set is replaced by its sign's saturated word,
 # {sign, 9 x !sign}, where the sign is taken inverted from the QN of bit 20's
-# register. The select is built in the polarity that the flag already has,
-# AO21 bits for a high flag and OA21 bits for a low one, so that the flag's
-# own driver takes two new loads and a new INVx3 drives the other eleven. The
-# flag that synthesis merged into a wider gate is rebuilt by a NOR2.
+# register. Each value's flag is built here from its registers' bits 19 to 9
+# and the shift mask, as the RTL forms it: synthesis folds the 24 flags into
+# corr_overflow's OR tree, and the netlist of the per-group selects has no
+# net for a value's flag. The mask (bits p with p >= shift) is decoded once
+# from grid_desc[3:0], the shift that the grid buffer gives the correlator.
 
 proc saturation_flavour {inst} {
     if {$inst ne "NULL" && [regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {
@@ -69,42 +70,60 @@ proc saturation_net {name} {
 proc saturation_patch {} {
     set values 24
     set block [ord::get_db_block]
-    set table [file join [file dirname [file normalize [info script]]] saturation_flags.txt]
 
-    # flag table
-    set flags {}
-    set file [open $table]
-    foreach line [split [read $file] \n] {
-        set line [string trim [lindex [split $line #] 0]]
-        if {$line eq ""} continue
-        if {![regexp {^(\d+)\s+(\S+)\s+(high|low)$} $line -> value name polarity]} {
-            error "saturation: bad row '$line' in $table"
+    # shift mask
+    set shift {}
+    foreach bit {0 1 2 3} {
+        set net [$block findNet "grid_desc\\\[$bit\\\]"]
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+            error "saturation: shift net grid_desc\[$bit\] is missing or has no driver"
         }
-        dict lappend flags $value [list $name $polarity]
+        lappend shift $net
     }
-    close $file
-    for {set value 0} {$value < $values} {incr value} {
-        if {![dict exists $flags $value]} {
-            error "saturation: no flag for value $value in $table"
-        }
-        set rows [dict get $flags $value]
-        set polarities [lsort [lmap row $rows { lindex $row 1 }]]
-        if {[llength $rows] > 1 && $polarities ne {high high}} {
-            error "saturation: value $value has rows '$rows', only one row or two high rows are supported"
-        }
-        foreach row $rows {
-            set net [$block findNet [lindex $row 0]]
-            if {$net eq "NULL"} {
-                error "saturation: flag net [lindex $row 0] of value $value is not in the database"
-            }
-            if {[$net getFirstOutput] eq "NULL"} {
-                error "saturation: flag net [lindex $row 0] of value $value has no driver"
-            }
-        }
+    lassign $shift s0 s1 s2 s3
+    set mask_place [$block findInst "u_correlator/transformed\\\[[expr {23 * 21 + 20}]\\\]_reg"]
+    if {$mask_place eq "NULL"} {
+        error "saturation: no register to place the mask at"
     }
-    if {[dict size $flags] != $values} {
-        error "saturation: $table has values [dict keys $flags]"
+    set added 0
+    set expected 21
+    set mask_cells {
+        n1 INVx2 {A s1}
+        n2 INVx2 {A s2}
+        n3 INVx2 {A s3}
+        a NOR2x1 {A s3 B s2}
+        b NOR2x1 {A s1 B s0}
+        c NAND2x1 {A s1 B s0}
+        d OR2x2 {A n2 B b}
+        e NAND2x1 {A s2 B s1}
+        f NAND3x1 {A s2 B s1 C s0}
+        g AND2x2 {A n2 B b}
+        h NOR2x1 {A s2 B s1}
+        i AND2x2 {A n2 B c}
+        m0 AND2x2 {A a B b}
+        m1 AND2x2 {A a B n1}
+        m2 AND2x2 {A a B c}
+        m4 AND2x2 {A n3 B d}
+        m5 AND2x2 {A n3 B e}
+        m6 AND2x2 {A n3 B f}
+        m8 OR2x2 {A n3 B g}
+        m9 OR2x2 {A n3 B h}
+        m10 OR2x2 {A n3 B i}
     }
+    set mask_net [dict create s0 $s0 s1 $s1 s2 $s2 s3 $s3]
+    foreach {name type inputs} $mask_cells {
+        set output [saturation_net u_correlator/saturate_mask_$name]
+        set pins {}
+        foreach {pin source} $inputs {
+            lappend pins $pin [dict get $mask_net $source]
+        }
+        lappend pins Y $output
+        saturation_cell u_correlator/saturate_mask_${name}_cell $type L $mask_place $pins
+        dict set mask_net $name $output
+        incr added
+    }
+    dict set mask_net m3 [dict get $mask_net a]
+    dict set mask_net m7 [dict get $mask_net n3]
 
     # drain registers
     set registers_by_index {}
@@ -123,8 +142,6 @@ proc saturation_patch {} {
     }
 
     # selects, one value at a time
-    set expected 0
-    set added 0
     for {set value 0} {$value < $values} {incr value} {
         set prefix u_correlator/saturate_v$value
         set pair [expr {$value / 2}]
@@ -153,18 +170,40 @@ proc saturation_patch {} {
         }]] 0 1]
         set sign_place [lindex $registers 9]
 
-        set rows [dict get $flags $value]
-        set flag [$block findNet [lindex $rows 0 0]]
-        set flavour [saturation_flavour [[$flag getFirstOutput] getInst]]
-        set polarity [lindex $rows 0 1]
-        if {[llength $rows] == 2} {
-            set flag [saturation_net ${prefix}_no_overflow]
+        # flag: any of bits 19 to 9 differs from the sign where the mask is set
+        set terms {}
+        for {set position 0} {$position < 11} {incr position} {
+            set bit_name "u_correlator/transformed\\\[[expr {(23 - $value) * 21 + 9 + $position}]\\\]_reg"
+            set bit_register [$block findInst $bit_name]
+            if {$bit_register eq "NULL" || [$bit_register findITerm QN] eq "NULL" || [[$bit_register findITerm QN] getNet] eq "NULL"} {
+                error "saturation: data register $bit_name or its QN net is missing"
+            }
+            set differs [saturation_net ${prefix}_differs$position]
+            saturation_cell ${prefix}_differs${position}_cell XOR2x1 L $bit_register \
+                [list A [[$bit_register findITerm QN] getNet] B $sign_inverted Y $differs]
             incr added
-            saturation_cell ${prefix}_merge NOR2x1 $flavour $centre [list \
-                A [$block findNet [lindex $rows 0 0]] B [$block findNet [lindex $rows 1 0]] Y $flag]
-            set polarity low
-            incr expected
+            lappend terms $differs [dict get $mask_net m$position]
         }
+        set groups {}
+        foreach {type count} {AO222x2 3 AO222x2 3 AO222x2 3 AO22x1 2} {
+            set group [saturation_net ${prefix}_group[llength $groups]]
+            set pins {}
+            foreach letter [lrange {A B C} 0 [expr {$count - 1}]] {
+                lappend pins ${letter}1 [lindex $terms 0] ${letter}2 [lindex $terms 1]
+                set terms [lrange $terms 2 end]
+            }
+            lappend pins Y $group
+            saturation_cell ${prefix}_group[llength $groups]_cell $type L $centre $pins
+            incr added
+            lappend groups $group
+        }
+        set flag [saturation_net ${prefix}_overflow_flag]
+        saturation_cell ${prefix}_flag OR4x1 L $centre [list A [lindex $groups 0] B [lindex $groups 1] \
+            C [lindex $groups 2] D [lindex $groups 3] Y $flag]
+        incr added
+        incr expected 16
+        set flavour L
+        set polarity high
 
         set other [saturation_net [expr {$polarity eq "high" ? "${prefix}_no_overflow" : "${prefix}_overflow"}]]
         set low_bits [saturation_net ${prefix}_low_bits]
@@ -208,7 +247,7 @@ proc saturation_patch {} {
     # count, by the cells made and by name in the database
     set found 0
     foreach inst [$block getInsts] {
-        if {[string match u_correlator/saturate_v* [$inst getName]]} {
+        if {[string match u_correlator/saturate_* [$inst getName]]} {
             incr found
         }
     }
