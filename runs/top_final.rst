@@ -214,3 +214,11 @@ Not run
   not located.
 * A top built on the engine of :doc:`engine_select_copies` or on the RTL
   at the head of ``main``.
+
+Gate simulation on the guarded RTL
+----------------------------------
+
+With the assertion guards in the RTL (commit 690333c), ``signoff run
+--only gatesim -D engine_view=final_views/pucch_engine`` on this final
+top passes all 24 items (101 s); its only failure was the stale pending
+row, which is removed.

@@ -1,0 +1,99 @@
+Passing-bus stations fenced in the spine
+========================================
+
+The final top of :doc:`top_final` missed setup by 207.7 ps at SS on
+``pass_in_data`` into the west station. Global placement had put the west
+station at x = 320 to 480 um, the middle one at 400 to 480 um and the east
+one at 440 to 520 um (flop positions in ``final.odb``, 40 um bins), so each
+bit ran 320 um and more from its pin at x = 0 to its first register, and
+the east station's outputs 230 um to their pins. The bus is a chain from
+the west pins through three stations to the east pins, and its length is
+the same wherever the stations stand along it, so placement has no reason
+to keep them apart. :doc:`repair_rounds` had tried placement regions and a
+spread after placement; the regions there lost the flops and the spread
+overflowed the global route.
+
+Fences
+------
+
+A hook of the top's global placement (``flow/pucch_top/place.tcl``, commit
+875111b) makes an exclusive region for each station over the full height
+of the spine and puts the station's cells in its group. Two faults of the
+earlier attempt were found:
+
+* The regions were made at the floorplan, and the scan swap replaces every
+  flop by a new instance, so only the 514 gates and inverters of each
+  station stayed in its group. The hook now runs after the scan swap and
+  checks that each group holds its 513 scan flops.
+* ``check_placement`` stops on a fenced design with a vector range check
+  (``vector::_M_range_check: __n (which is 666) >= this->size() (which is
+  71)``), since rows exist only in the spine. The fences are taken off at
+  the end of global placement; legalization keeps the cells where they
+  stand.
+
+With the stations beside their pins, the west station's 513 inputs need
+hold delay. An input's hold counts its budget from the registers' mean
+arrival with no common-path credit, so a register beside its pin needs
+about the derates' spread of the tree. At the clock stage, before repair::
+
+    Startpoint: pass_in_data[251] (input port clocked by clk)
+    Endpoint: u_pass_west/out_data[251]_reg
+      877.0   ^ u_dispatch/port_data[52]_reg/CLK   (reference, early)
+      908.0   data arrival time
+     1014.8 ^ u_pass_west/out_data[251]_reg/CLK   (late)
+     -126.9   slack (VIOLATED)
+
+The clock stage's hold repair was capped at 10% of the cells and left
+-15.8 ps after 1,988 buffers; it may now add 25%, and its legalization may
+move cells 150 um, since the buffers pile up at the west end.
+
+Trials
+------
+
+Each trial is the top's placement, clock stage and global route stage on
+the views of the final engine of :doc:`final_engine`, in a build folder of
+its own, with THREADS=4. Congested cells are the global router's report
+after 5, 10, 15 and 20 congestion passes (the final top of
+:doc:`top_final` on the same views: 1,199 after 5 and 13 after 20).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 20 36
+
+   * - Fences (west, middle, east)
+     - Hold buffers
+     - Congested cells (5 / 10 / 15 / 20)
+     - Note
+   * - 32 um, from the engines' west edge (12.7 um), centre, to the east edge
+     - 3,381
+     - - / 2,407 / 2,472 / not reached
+     - stopped in the 19th pass after 60 minutes; 2,206 of the 2,472 cells
+       at x = 0 to 50 um, where the 513 drops, their hold buffers and the
+       RE port meet
+   * - 64 um, west one 48 um in from the engines' edge (60.7 to 124.7 um)
+     - 1,768
+     - 947 / 283 / 120 / 58
+     - 121 overflow at the end (M2 21, M4 36, M5 1, M6 63), each edge 1
+       over; the rest in the spine at x = 300 to 400 um
+   * - 96 um, same places
+     - 1,517
+     - 1,073 / 312 / 141 / 72
+     - 124 overflow at the end
+   * - 64 um, middle one 64 um east of the centre
+     - 2,066
+     - 907 / 222 / 148 / 91
+     - the congestion stays at 300 to 400 um
+
+The 64 um fences of the second row are in the flow. On placement
+estimates after the clock stage, setup reads -10.0 ps and hold +6.5 ps on
+those views (the final top, -92.0 and +8.0 ps). The global route still
+ends with about 120 edges one track over in the middle of the spine,
+where the AXI registers, counters and report chain meet the middle
+station, which the detailed router has to clear.
+
+The top of the main build
+-------------------------
+
+The same flow runs on the views of the engine of
+:doc:`engine_group_copies` in the main build folder (THREADS=6). Its
+figures are added here as its stages finish.
