@@ -125,6 +125,23 @@ proc saturation_patch {} {
     dict set mask_net m3 [dict get $mask_net a]
     dict set mask_net m7 [dict get $mask_net n3]
 
+    # Each mask bit drives one gate of every value, over the length of the
+    # correlator. Unbuffered, the first try put 30 loads on an INVx2 (216 ps)
+    # and 24 on an AND2x2, since the round's estimate read them as short, and
+    # setup fell to -254.7 ps once routed.
+    set tree_place [$block findInst "u_correlator/drain_word\\\[120\\\]_reg"]
+    if {$tree_place eq "NULL"} {
+        error "saturation: no register to place the mask buffers at"
+    }
+    for {set position 0} {$position < 11} {incr position} {
+        set tree [saturation_net u_correlator/saturate_mask_tree$position]
+        saturation_cell u_correlator/saturate_mask_buffer$position BUFx12f SL $tree_place \
+            [list A [dict get $mask_net m$position] Y $tree]
+        dict set mask_net m$position $tree
+        incr added
+        incr expected
+    }
+
     # drain registers
     set registers_by_index {}
     foreach inst [$block getInsts] {
