@@ -241,6 +241,26 @@ is an estimate. The commit is the one whose files reproduce the run.
      - n/a
      - n/a
      - n/a
+   * - :doc:`engine_group_copies`
+     - 875111b
+     - final, extracted, GDS; sign-off run
+     - -0.4
+     - -0.4
+     - +5.6
+     - 0
+     - 1 router marker; drc passed
+     - 10,867
+     - 85,274
+   * - :doc:`top_pass_stations`
+     - 875111b
+     - global route; detailed route not finished
+     - -12.6
+     - see record
+     - +6.6
+     - 35
+     - not finished
+     - see record
+     - see record
 
 In the placement rows, hold is before the clock tree and before any hold
 repair, and overflow and DRC are not run. The routed
@@ -258,4 +278,8 @@ area is sign-off's, without the engines. The rows of :doc:`top_final` give hold 
 overflow of their rounds' global route, left to the detailed router; the
 second round's setup and TNS are the sign-off run's. The row of
 :doc:`engine_select_copies` is from the stage log, hold at the fast
-corner.
+corner. The row of
+:doc:`engine_group_copies` is its full sign-off run, hold at the fast
+corner, cell area without the SRAMs. The row of :doc:`top_pass_stations`
+is the main build's top after its clock stage, on placement estimates,
+with the overflow of its global route.

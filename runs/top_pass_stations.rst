@@ -95,5 +95,10 @@ The top of the main build
 -------------------------
 
 The same flow runs on the views of the engine of
-:doc:`engine_group_copies` in the main build folder (THREADS=6). Its
-figures are added here as its stages finish.
+:doc:`engine_group_copies` in the main build folder (THREADS=6): 1,826
+hold buffers at the clock stage, setup -12.6 ps and hold +6.6 ps after it
+on placement estimates, and a global route of 1,717 s whose full pass
+ends with 35 overflowing edges (995, 277, 87 and 27 congested cells after
+5, 10, 15 and 20 passes), left to the detailed router. Detailed routing
+had 4,757 markers after its second pass when these figures were taken;
+the rest of the run had not finished.

@@ -12,11 +12,11 @@ the ACK/NACK hypotheses, and decides at the descriptor's initial shift.
 
 The placed top, 751.68 x 375.84 um: eight engines in two rows, the top's
 cells in the spine between them, pins on the west, east and south edges
-(run `runs/top_placement.rst`). The final engine, 172.8 um square, is in
-`runs/pictures/pucch_engine_routed.png` (run `runs/final_engine.rst`,
-commit aebe2c8) and the final top on that engine's views in
-`runs/pictures/pucch_top_routed.png` (run `runs/top_final.rst`, commit
-5a3aa94).
+(run `runs/top_placement.rst`). The earlier final engine, 172.8 um
+square, is in `runs/pictures/pucch_engine_routed.png` (run
+`runs/final_engine.rst`, commit aebe2c8) and the final top on that
+engine's views in `runs/pictures/pucch_top_routed.png` (run
+`runs/top_final.rst`, commit 5a3aa94).
 
 ## Targets and results
 
@@ -29,115 +29,89 @@ typical-only views.
 
 | Target | Specification | Measured | Where |
 | --- | --- | --- | --- |
-| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | not met: final engine WNS -37.2 ps (151 endpoints, full sign-off run), its saturation ECO -26.8 ps (sign-off run); the engine on copied selects (commit 584dcf7) -21.8 ps (44 endpoints, stage log, no sign-off run); final top on the final engine's views -207.7 ps at SS and -80.3 ps at FF (full sign-off run), the ECO top the same; flat -329.2 ps at SS and -85.4 ps at FF on the final pair (all on extracted parasitics) | `runs/final_engine.rst`, `runs/engine_select_copies.rst`, `runs/top_final.rst` |
+| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | not met: the engine on per-group selects misses by 0.364 ps on one endpoint (full sign-off run), its saturation ECO by 254.7 ps (stage log, unbuffered shift mask; a buffered patch is committed and its run had not finished); the final top on the earlier engine's views -207.7 ps at SS and -80.3 ps at FF (full sign-off run); flat -329.2 ps at SS and -85.4 ps at FF on the earlier pair (all on extracted parasitics) | `runs/engine_group_copies.rst`, `runs/top_final.rst` |
 | register clock | 614.4 MHz, `clk` divided by two, synchronous | constrained as a generated clock; timed at top placement | `constraints/` |
 | scan shift | 200 MHz | shift-mode SDC at 5 ns at both levels; chains flushed in simulation on the placed netlists, the final engine's and the routed top's | `constraints/`, `make scan-shift`, `runs/engine_extracted_balance.rst`, `runs/top_final_engine.rst` |
 | uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
-| hold at SS and FF | met | met at both levels: final engine +4.9 ps at FF (full sign-off run), the engine on copied selects +9.1 ps (stage log); final top +30.3 ps at SS and +9.5 ps at FF (stage log; the sign-off run's hold items pass); flat +9.6 ps at SS and -1.8 ps at FF on the final pair | `runs/final_engine.rst`, `runs/top_final.rst` |
+| hold at SS and FF | met | engine on per-group selects +16.1 ps at SS and +5.6 ps at FF (full sign-off run); final top +30.3 ps at SS and +9.5 ps at FF (stage log; the sign-off run's hold items pass); flat +9.6 ps at SS and -1.8 ps at FF on the earlier pair | `runs/engine_group_copies.rst`, `runs/top_final.rst` |
 | detections per slot | 3,072 at least | 3,201 | bench `workload` |
 | PRB interval | 1,600 cycles at most | 1,537 | bench `workload` |
 | report latency | 2,560 cycles at most | 1,985 | bench `workload` |
 | passing bus | exactly three cycles | checked in every cycle of every bench run; three registers on every bit of the placed top (`make pass-bus-check`) | bench, `scripts/pass_bus_check.py` |
-| SLVT share | 28% of cells at most | final engine 27.33% (24,169 of 88,424 counted by the round), ECO engine 27.36%, the engine on copied selects 25.4%; final top 15.8% (3,399 of 21,498) | `runs/final_engine.rst`, `runs/engine_select_copies.rst`, `runs/top_final.rst`, `scripts/vt_mix.py` |
+| SLVT share | 28% of cells at most | engine on per-group selects 27.4% (23,385 of 85,274); final top 15.8% (3,399 of 21,498) | `runs/engine_group_copies.rst`, `runs/top_final.rst`, `scripts/vt_mix.py` |
 | top outline | 2:1, long side east-west | 751.68 x 375.84 um, 2.000 | `runs/top_placement.rst` |
 | channels | 12 um at most | 11.52 um | `runs/top_placement.rst` |
-| engine utilization | 54% at the start | 53.6% at floorplan, 61% final | `runs/engine_route.rst`, `runs/final_engine.rst` |
-| layers | engine M1-M5, top M1-M7, M8-M9 power | engine routed on M2-M5 (final, ECO and copied selects), top on M2-M7 (routed, both repair rounds), each with no router marker | `runs/final_engine.rst`, `runs/top_final.rst` |
-| clock-pin slew | 60 ps at typical | engine registers 35.6 ps final, top registers 51.8 ps final; skew at typical 66.2 ps in the final engine, 28.5 ps at the final top | `runs/final_engine.rst`, `runs/top_final.rst` |
-| static IR drop | 3% per rail (0.6% engine, 2.4% top) | met: final engine VDD 0.27%, VSS 0.47% (full sign-off run); final top VDD 1.71%, VSS 2.04% (full sign-off run); 2.516% a rail in all (`make ir-split` on the final engine's and the final top's runs) | `runs/final_engine.rst`, `runs/top_final.rst` |
-| engine size | about 26,000 cells (bar 78,000) | 76,421 synthesized, 88,430 final; on copied selects 75,237 synthesized, 84,639 final | `runs/engine_synthesis.rst`, `runs/final_engine.rst`, `runs/engine_select_copies.rst` |
+| engine utilization | 54% at the start | 53.6% at floorplan, 60% final (per-group selects) | `runs/engine_route.rst`, `runs/engine_group_copies.rst` |
+| layers | engine M1-M5, top M1-M7, M8-M9 power | engine routed on M2-M5, with one M4 short left at a corr buffer's edge in the per-group build; top on M2-M7 (both repair rounds) with no router marker | `runs/engine_group_copies.rst`, `runs/top_final.rst` |
+| clock-pin slew | 60 ps at typical | engine registers 38.0 ps (per-group selects), top registers 51.8 ps final; skew at typical 97.9 ps in the engine, 28.5 ps at the final top | `runs/engine_group_copies.rst`, `runs/top_final.rst` |
+| static IR drop | 3% per rail (0.6% engine, 2.4% top) | engine on per-group selects 0.31% (full sign-off run); final top VDD 1.71%, VSS 2.04% (full sign-off run); 2.516% a rail in all on the earlier engine (`make ir-split`) | `runs/engine_group_copies.rst`, `runs/top_final.rst` |
+| engine size | about 26,000 cells (bar 78,000) | 75,129 synthesized, 85,274 final (per-group selects) | `runs/engine_group_copies.rst` |
 | top size | about 14,000 cells (bar 42,000) | 12,087 synthesized, 21,506 final | `runs/top_placement.rst`, `runs/top_final.rst` |
-| saturation ECO | at most 3% of engine cells | 381 of 88,430 cells changed (0.43%: 343 added, 14 resized, 24 threshold swaps) on the final engine, routed with no marker, setup -26.8 ps, hold met | `runs/final_engine.rst`, `runs/eco_saturation.rst` |
-| sign-off | SIGNOFF PASS at both levels and flat | not signed off: final engine slack and electrical open; ECO engine slack open; final top slack, electrical, gatesim and levels open (full sign-off run, 25 checks pass); ECO top slack and electrical fail; flat timing fails | `signoff/pending`, `runs/top_final.rst` |
+| saturation ECO | at most 3% of engine cells | on the per-group engine the patch builds the flags itself: 717 cells (0.84%), routed, setup -254.7 ps; with buffered mask bits 728 cells, run not finished; on the earlier engine 381 of 88,430 (0.43%) | `runs/engine_group_copies.rst`, `runs/eco_saturation.rst` |
+| sign-off | SIGNOFF PASS at both levels and flat | not signed off: the engine's full run passes 24 checks and is open on slack (-0.364 ps), routing (one short), rtl and record; the ECO engine fails slack and equiv (one register); the final top (earlier engine) is open on slack, electrical and levels; flat timing fails | `signoff/pending` |
 
 ## Status
 
-The design is **not signed off**. The builds whose figures are given
-here come from two lines of commits: the top and its ECO stand on the
-final engine of the frozen RTL (commit fdbfc44, flow of commit 5a3aa94),
-and the engine on copied selects is built from commit 584dcf7. The RTL at
-the head of `main` holds two further changes (below) that no layout has
-been built from yet. What is closed:
+The design is **not signed off**. The engine figures come from the
+engine built from the RTL at the head (per-group selects, commit c802bc2,
+with the assertion guards of commit 690333c) with the flow of commit
+875111b (`runs/engine_group_copies.rst`). The top's figures still come
+from the final top built on the earlier final engine's views (frozen RTL
+of commit fdbfc44, flow of commit 5a3aa94, `runs/top_final.rst`); a top
+with the fenced passing-bus stations on the new engine's views was in
+detailed routing at this landing (`runs/top_pass_stations.rst`). What is
+closed:
 
 * specification, interface, integration notes and review table (`doc/`);
 * the bit-accurate reference model and its generated cases;
 * RTL of both levels, frozen at commit fdbfc44, with three changes after
-  the freeze, each with its reason (`runs/rtl_freeze.rst`): the
-  correlator's term and antenna selects from registers of their own, per
-  antenna (commit 584dcf7) and then per accumulator group (commit
-  c802bc2), for the final engine's worst paths; and the assertion guards
-  that the saturation ECO's patch had carried, for the top's failing
-  gate-level simulation. On the head's RTL, a local clean-clone run of
-  `.ci/run` (commit 3ba3f54) passed bench, coverage and mutants at both
-  levels: coverage 97.8% of lines and 98.5% of branches in the engine and
-  98.4% and 98.8% in the top, with no exclusion, and mutants 96.7% (engine)
-  and 90.0% (top), with the same three engine survivors as before
+  the freeze, each with its reason (`runs/rtl_freeze.rst`). Coverage is
+  97.8% of lines and 98.5% of branches in the engine and 98.4% and 98.8%
+  in the top, with no exclusion, and mutants 96.7% (engine) and 90.0%
+  (top), with the same three engine survivors as before
   (`runs/bench_and_mutants.rst`);
 * constraints by mode and level, which pass `signoff run --early` at both
   levels;
-* the engine through clock tree, global and detailed routing, fill,
-  extraction and GDS, and through both of its repair rounds
-  (`flow/eco.tcl`, `repaired.*`, `final.*`), with no router marker. The
-  final engine's full `signoff run` passes 26 checks, among them drc,
-  lvs, equiv, rtl, gatesim, bench, coverage, mutants and ir, and meets
-  hold at every corner; slack (setup -37.2 ps) and electrical (24 slew
-  pins at FF) are open (`runs/final_engine.rst`). Built on the per-antenna
-  selects, the engine routes clean in both rounds and misses setup by
-  21.8 ps on 44 endpoints, hold met (`runs/engine_select_copies.rst`; its
-  full sign-off run was stopped twice for memory and cores and has not
-  been made);
-* the saturation ECO on the final engine (`make eco-engine`): 381 of
-  88,430 cells changed (0.43%), routed with no marker, views written. Its
-  `signoff run` passes 27 checks, electrical, frozen, equiv against the
-  patched RTL and gatesim among them; setup misses by 26.8 ps
-  (`runs/final_engine.rst`);
-* the top on the final engine's views through clock tree, routing, both
-  repair rounds and GDS, each round routed clean (`runs/top_final.rst`).
-  The rounds now route every net globally with the settings of the top's
-  global route stage: a route of the touched nets alone had left 479
-  markers after fourteen passes. Hold is met at both corners. The final
-  top's full `signoff run` passes 25 checks, drc, lvs, equiv, macros, ir,
-  bench, coverage, mutants and the constraint checks among them; slack,
-  electrical, gatesim and levels are open, and record failed on the
-  figures of the routed top before the rounds (cell area, hold and wire
-  length) until they were renewed with `--record`;
-* the top's ECO database (`make eco-top`), which takes the ECO engine's
-  abstract for every engine instance and its GDS; its `signoff run`
-  (without drc, coverage and mutants) passes 22 checks, macros, frozen,
-  equiv and gatesim among them, and fails slack and electrical (the final
-  top's figures), levels, and lvs on one short between `s_axi_wdata[1]`
-  and the inside of `u_engine_5`, which the ECO engine's layout brings
-  and which is not located yet;
-* the project's own checks are in place, each seen to fail once on a
-  broken input: scan shift simulation, four-state reset check in Icarus,
-  passing-bus register count, IR split and flat timing (flat timing fails
-  on the design, see below).
+* the engine on per-group selects through clock tree, global and detailed
+  routing, both repair rounds, fill, extraction, GDS and views. Its full
+  `signoff run` passes 24 checks, drc, lvs, equiv, gatesim, bench,
+  coverage, mutants, ir, clocks and electrical among them, and meets hold
+  at every corner. Setup misses by 0.364 ps on one endpoint;
+* the top's gate-level simulation on the guarded RTL: the final top's
+  gatesim passes 24 of 24 items;
+* the project's own checks, each seen to fail once on a broken input:
+  scan shift simulation, four-state reset check in Icarus, passing-bus
+  register count, IR split and flat timing (flat timing fails on the
+  design, see below).
 
 What is open, each with its figure in `signoff/pending`:
 
-* timing at both levels. The final engine misses setup by 37.2 ps and the
-  engine on per-antenna selects by 21.8 ps, on paths from one antenna's
-  `odd_term` copy, which still drives 240 selects; the per-group copies
-  at the head are meant to take that up and have only been placed
-  (+17.1 ps). The final top misses setup by 207.7 ps at SS, and by
-  80.3 ps at FF, on the passing bus into the west station, whose
-  registers the placer puts up to 300 um from their pins; the AXI read
-  path misses by 70.4 ps at SS. Flat timing of the final pair reads
-  -329.2 ps of setup at SS (a scan input into a scan flop's SI pin in
-  the functional mode) and -1.8 ps of hold at FF. Slew misses remain
-  (electrical: 100 pins at SS in the final top, worst 0.830 ns);
-* holding the passing-bus stations near their pins: placement regions and
-  a spread over stretches of the spine were tried and overflowed the
-  global route (`runs/repair_rounds.rst`);
-* the top's gate-level simulation, which fails from the all-ones start on
-  the frozen RTL's engine assertion guard; the guard is now changed in
-  the RTL, and no top has been built and simulated from it;
+* the engine's last setup miss (-0.364 ps), one M4 short that the second
+  repair round's detailed route left at the south corr buffer's west
+  edge, the rtl check (44 lane registers that it cannot match, while
+  equiv passes), and the record of its figures;
+* the saturation ECO on this engine. The lanes' overflow flags no longer
+  exist as nets in this netlist, so the patch now builds each value's
+  flag from its registers and the shift mask (commit 7ce945d; the 24 flags
+  equal the RTL's over every input state). Routed, it missed setup by
+  254.7 ps through the unbuffered mask bits, and equiv failed on one
+  register (`u_correlator.scaling_last_reg`). The patch with a buffer on
+  each mask bit (commit f1775d8) was running at this landing. The ECO top
+  on this engine is not built;
+* the top on the new engine's views, with the passing-bus stations fenced
+  at the spine's west end, middle and east end (commit 875111b): through
+  the clock stage its setup reads -12.6 ps on placement estimates, and its
+  global route ends with 35 overflowing edges after 20 passes, left to the
+  detailed router; detailed routing, both repair rounds and its sign-off
+  run had not finished. The final top
+  on the earlier views misses setup by 207.7 ps at SS, on the passing bus
+  into the west station, and the AXI read path by 70.4 ps; flat timing of
+  that pair fails (-329.2 ps setup at SS, -1.8 ps hold at FF);
+* the ECO top's lvs short with the earlier ECO engine's layout, which the
+  engine abstract's obstructions now rule out by covering the whole
+  outline (commit 4e39ff7), not yet rebuilt;
 * the top's levels check, open while the engine's own run is not SIGNOFF
   PASS;
-* the saturation ECO at the top: its lvs short with the ECO engine's
-  layout, and its drc, coverage and mutants, not run;
-* layouts from the head's RTL: the engine on per-group selects, its ECO
-  and views, and the top on them;
 * the engine is about three times the planned size, so its outline is
   172.8 um square rather than 140 um, and the top 751.68 x 375.84 um
   rather than 620 x 310 um.
