@@ -185,7 +185,33 @@ every ``drain_word`` register matches the patched RTL's synthesis, and
 one register does not, ``u_correlator.scaling_last_reg``, which reads the
 drain antenna; frozen fails on the earlier ECO's except names.
 
+Saturation ECO, buffered mask
+-----------------------------
+
+Commit f1775d8 puts a BUFx12f (SLVT) on each of the eleven mask bits
+(728 patch cells). The round added 953 cells in all (1.1%), routed with
+no marker, and meets hold (+4.1 ps at FF); setup is -137.3 ps at SS on
+196 endpoints::
+
+    u_grid_buf/_1216_/Y      (AOI21x1, grid_desc, slew 323 ps)  129.8   775.2
+    u_correlator/saturate_mask_a_cell/Y  (NOR2x1)                146.5   921.7
+    u_correlator/saturate_mask_m1_cell/Y (AND2x2)                 66.1   987.8
+    u_correlator/saturate_mask_buffer1/Y (BUFx12f, 24 loads)      30.5  1018.4
+    u_correlator/saturate_v9_group0_cell/Y (AO222x2)             114.6  1133.0
+    hold14028/Y, hold14029/Y (hold buffers on the flag)      32.8, 39.2
+    u_correlator/drain_word[81]_reg/D                                 1317.0
+    -137.3   slack (VIOLATED)
+
+The capture clock at the drain registers is 65 ps ahead of the launch at
+``read_bank_reg``. The shift bits come from a weak gate of the grid buffer,
+and the hold repair put its buffers on the flag, which the long setup path
+shares. ``signoff run --only equiv,frozen,size``: frozen passes once the
+earlier ECO's except names are taken out of ``signoff/pucch_engine_eco.toml``
+(no start cell moved), and equiv fails on
+``u_correlator.scaling_last_reg`` alone, as above.
+
 Not run
 -------
 
-* The ECO's full sign-off run, its views at the top and the ECO top.
+* The buffered ECO's full sign-off run, its views at the top (written) in
+  a top, and the ECO top.

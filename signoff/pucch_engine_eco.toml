@@ -9,21 +9,13 @@ synth = "build/pucch_engine_eco/synth.v"
 odb = "build/pucch_engine/eco.odb"
 gds = "build/pucch_engine/eco.gds"
 
-# The change adds the saturation selects between the shifters and the drain
-# registers, so the netlist differs in function. Ports, pins, outline, the
-# clock tree and every placed cell and macro of the final database stay.
-#
-# The ECO round's repair resized 14 cells of the final database (make
-# eco-engine, flow/eco.tcl with ECO_ROUND=3). A resized cell is unlocked for
-# legalization, and six of the larger cells moved along their rows by one to
-# four placement sites (0.054 to 0.216 um); they are listed as the placement
-# check prints them. Every other start cell keeps its place.
+# The change adds the saturation flags and selects between the shifters and
+# the drain registers, so the netlist differs in function. Ports, pins,
+# outline, the clock tree and every placed cell and macro of the final
+# database stay.
 [frozen]
 start = "build/pucch_engine/final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["g_lane[0].u_lane.place13976", "u_correlator._39375_", "u_correlator._53491_", "u_correlator._53498_",
-    "u_correlator._54132_", "u_correlator._56557_"]
-reason = "cells resized by the ECO round's repair, moved one to four sites along their rows when legalized"
 
 [[mode]]
 name = "func"

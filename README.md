@@ -29,7 +29,7 @@ typical-only views.
 
 | Target | Specification | Measured | Where |
 | --- | --- | --- | --- |
-| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | not met: the engine on per-group selects misses by 0.364 ps on one endpoint (full sign-off run), its saturation ECO by 254.7 ps (stage log, unbuffered shift mask; a buffered patch is committed and its run had not finished); the final top on the earlier engine's views -207.7 ps at SS and -80.3 ps at FF (full sign-off run); flat -329.2 ps at SS and -85.4 ps at FF on the earlier pair (all on extracted parasitics) | `runs/engine_group_copies.rst`, `runs/top_final.rst` |
+| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | not met: the engine on per-group selects misses by 0.364 ps on one endpoint (full sign-off run), its saturation ECO by 137.3 ps (stage log); the final top on the earlier engine's views -207.7 ps at SS and -80.3 ps at FF (full sign-off run); flat -329.2 ps at SS and -85.4 ps at FF on the earlier pair (all on extracted parasitics) | `runs/engine_group_copies.rst`, `runs/top_final.rst` |
 | register clock | 614.4 MHz, `clk` divided by two, synchronous | constrained as a generated clock; timed at top placement | `constraints/` |
 | scan shift | 200 MHz | shift-mode SDC at 5 ns at both levels; chains flushed in simulation on the placed netlists, the final engine's and the routed top's | `constraints/`, `make scan-shift`, `runs/engine_extracted_balance.rst`, `runs/top_final_engine.rst` |
 | uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
@@ -47,8 +47,8 @@ typical-only views.
 | static IR drop | 3% per rail (0.6% engine, 2.4% top) | engine on per-group selects 0.31% (full sign-off run); final top VDD 1.71%, VSS 2.04% (full sign-off run); 2.516% a rail in all on the earlier engine (`make ir-split`) | `runs/engine_group_copies.rst`, `runs/top_final.rst` |
 | engine size | about 26,000 cells (bar 78,000) | 75,129 synthesized, 85,274 final (per-group selects) | `runs/engine_group_copies.rst` |
 | top size | about 14,000 cells (bar 42,000) | 12,087 synthesized, 21,506 final | `runs/top_placement.rst`, `runs/top_final.rst` |
-| saturation ECO | at most 3% of engine cells | on the per-group engine the patch builds the flags itself: 717 cells (0.84%), routed, setup -254.7 ps; with buffered mask bits 728 cells, run not finished; on the earlier engine 381 of 88,430 (0.43%) | `runs/engine_group_copies.rst`, `runs/eco_saturation.rst` |
-| sign-off | SIGNOFF PASS at both levels and flat | not signed off: the engine's full run passes 24 checks and is open on slack (-0.364 ps), routing (one short), rtl and record; the ECO engine fails slack and equiv (one register); the final top (earlier engine) is open on slack, electrical and levels; flat timing fails | `signoff/pending` |
+| saturation ECO | at most 3% of engine cells | on the per-group engine the patch builds the flags itself (728 cells); the round adds 953 cells of 85,280 (1.1%), routed with no marker, setup -137.3 ps, hold met; on the earlier engine 381 of 88,430 (0.43%) | `runs/engine_group_copies.rst`, `runs/eco_saturation.rst` |
+| sign-off | SIGNOFF PASS at both levels and flat | not signed off: the engine's full run passes 24 checks and is open on slack (-0.364 ps), routing (one short), rtl and record; the ECO engine misses setup by 137.3 ps (stage log) and fails equiv on one register; the final top (earlier engine) is open on slack, electrical and levels; flat timing fails | `signoff/pending` |
 
 ## Status
 
@@ -93,11 +93,12 @@ What is open, each with its figure in `signoff/pending`:
 * the saturation ECO on this engine. The lanes' overflow flags no longer
   exist as nets in this netlist, so the patch now builds each value's
   flag from its registers and the shift mask (commit 7ce945d; the 24 flags
-  equal the RTL's over every input state). Routed, it missed setup by
-  254.7 ps through the unbuffered mask bits, and equiv failed on one
-  register (`u_correlator.scaling_last_reg`). The patch with a buffer on
-  each mask bit (commit f1775d8) was running at this landing. The ECO top
-  on this engine is not built;
+  equal the RTL's over every input state). With a buffer on each mask bit
+  (commit f1775d8) it routes with no marker and meets hold, and misses
+  setup by 137.3 ps on the path from the grid buffer's shift bits through
+  the mask into the drain registers. Its equiv fails on one register
+  (`u_correlator.scaling_last_reg`), and frozen passes. The ECO top on
+  this engine is not built;
 * the top on the new engine's views, with the passing-bus stations fenced
   at the spine's west end, middle and east end (commit 875111b): through
   the clock stage its setup reads -12.6 ps on placement estimates, and its
@@ -130,7 +131,8 @@ floorplan and scan check, the SLVT share), `signoff run --early` on the
 engine's placed database and on the top's synthesized netlist, the
 top's floorplan check on its power-grid database, and the saturation
 ECO's bench at both levels on its patched RTL. A run from an empty
-build folder took 22 minutes on this machine with four threads.
+build folder took 23 minutes on this machine with four threads (commit
+bc2c350).
 
 | command | result |
 | --- | --- |
