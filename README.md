@@ -12,10 +12,10 @@ the ACK/NACK hypotheses, and decides at the descriptor's initial shift.
 
 The placed top, 751.68 x 375.84 um: eight engines in two rows, the top's
 cells in the spine between them, pins on the west, east and south edges
-(run `runs/top_placement.rst`). The earlier final engine, 172.8 um
-square, is in `runs/pictures/pucch_engine_routed.png` (run
-`runs/final_engine.rst`, commit aebe2c8) and the final top on that
-engine's views in `runs/pictures/pucch_top_routed.png` (run
+(run `runs/top_placement.rst`). The final engine on per-group selects,
+172.8 um square, is in `runs/pictures/pucch_engine_routed.png` (run
+`runs/engine_group_copies.rst`, commit 875111b) and the final top on the
+earlier engine's views in `runs/pictures/pucch_top_routed.png` (run
 `runs/top_final.rst`, commit 5a3aa94).
 
 ## Targets and results
