@@ -13,7 +13,9 @@ $(eval $(call stage_rules,pucch_engine,11_route,10_grt.odb))
 
 # fill, extraction, netlist, DEF and GDS of the routed database, then two
 # rounds of repair on extracted parasitics, each written out in the same way:
-# repaired.* from the routed database, and final.* from the repaired one
+# repaired.* from the routed database and rerouted.* from the repaired one;
+# then final.* from the rerouted one by threshold-voltage swaps alone
+# (flow/eco_vt.tcl), which move no cell and change no wire
 # $(call finish_rules,LEVEL,ENVIRONMENT,INPUTS)
 define finish_rules
 build/$1/hash/routed: FORCE $3
@@ -35,14 +37,23 @@ build/$1/repaired.odb: build/$1/routed.odb build/$1/hash/repaired
 
 build/$1/repaired.gds build/$1/repaired.spef build/$1/repaired.v build/$1/repaired.def: build/$1/repaired.odb
 
-build/$1/hash/final: FORCE $3
-	$$(call stage_hash,$1,final,flow/eco.tcl flow/write_routed.tcl flow/clock_balance.tcl \
+build/$1/hash/rerouted: FORCE $3
+	$$(call stage_hash,$1,rerouted,flow/eco.tcl flow/write_routed.tcl flow/clock_balance.tcl \
 	    $$(call common_inputs,$1) $$(wildcard flow/$1/eco.tcl) $3)
 
-build/$1/final.odb: build/$1/repaired.odb build/$1/hash/final
-	@rm -f $$@ build/$1/final.gds
-	$$(call run_stage,$1,eco_final,env $2 ECO_INPUT=repaired ECO_OUTPUT=final ECO_ROUND=2 ECO_REROUTE=signal \
+build/$1/rerouted.odb: build/$1/repaired.odb build/$1/hash/rerouted
+	@rm -f $$@ build/$1/rerouted.gds
+	$$(call run_stage,$1,eco_final,env $2 ECO_INPUT=repaired ECO_OUTPUT=rerouted ECO_ROUND=2 ECO_REROUTE=signal \
 	    $(OPENROAD) flow/eco.tcl)
+
+build/$1/rerouted.gds build/$1/rerouted.spef build/$1/rerouted.v build/$1/rerouted.def: build/$1/rerouted.odb
+
+build/$1/hash/final: FORCE $3
+	$$(call stage_hash,$1,final,flow/eco_vt.tcl flow/write_routed.tcl $$(call common_inputs,$1) $3)
+
+build/$1/final.odb: build/$1/rerouted.odb build/$1/hash/final
+	@rm -f $$@ build/$1/final.gds
+	$$(call run_stage,$1,eco_vt,env $2 ECO_INPUT=rerouted ECO_OUTPUT=final $(OPENROAD) flow/eco_vt.tcl)
 
 build/$1/final.gds build/$1/final.spef build/$1/final.v build/$1/final.def: build/$1/final.odb
 endef
