@@ -52,16 +52,30 @@ eco-synth: build/pucch_engine_eco/synth.v
 
 # saturation select on the engine's final database
 eco_saturation_inputs := eco/saturation.tcl
-eco_engine_env = $(call stage_env,pucch_engine) ECO_INPUT=final ECO_OUTPUT=eco ECO_ROUND=3 ECO_REROUTE=signal \
+eco_engine_env = $(call stage_env,pucch_engine) ECO_INPUT=final ECO_OUTPUT=eco_routed ECO_ROUND=3 ECO_REROUTE=signal \
     ECO_PATCH=eco/saturation.tcl
 
-build/pucch_engine/hash/eco: FORCE
-	$(call stage_hash,pucch_engine,eco,flow/eco.tcl flow/write_routed.tcl flow/clock_balance.tcl \
+build/pucch_engine/hash/eco_routed: FORCE
+	$(call stage_hash,pucch_engine,eco_routed,flow/eco.tcl flow/write_routed.tcl flow/clock_balance.tcl \
 	    $(call common_inputs,pucch_engine) $(wildcard flow/pucch_engine/eco.tcl) $(eco_saturation_inputs))
 
-build/pucch_engine/eco.odb: build/pucch_engine/final.odb build/pucch_engine/final.v build/pucch_engine/hash/eco
-	@rm -f $@ build/pucch_engine/eco.gds
+build/pucch_engine/eco_routed.odb: build/pucch_engine/final.odb build/pucch_engine/final.v \
+    build/pucch_engine/hash/eco_routed
+	@rm -f $@ build/pucch_engine/eco_routed.gds
 	$(call run_stage,pucch_engine,eco_saturation,env $(eco_engine_env) $(OPENROAD) flow/eco.tcl)
+
+build/pucch_engine/eco_routed.gds build/pucch_engine/eco_routed.spef build/pucch_engine/eco_routed.v \
+    build/pucch_engine/eco_routed.def: build/pucch_engine/eco_routed.odb
+
+# the last setup misses of the ECO round, by threshold-voltage swaps alone, as
+# for the final database
+build/pucch_engine/hash/eco: FORCE
+	$(call stage_hash,pucch_engine,eco,flow/eco_vt.tcl flow/write_routed.tcl $(call common_inputs,pucch_engine))
+
+build/pucch_engine/eco.odb: build/pucch_engine/eco_routed.odb build/pucch_engine/hash/eco
+	@rm -f $@ build/pucch_engine/eco.gds
+	$(call run_stage,pucch_engine,eco_vt_saturation,env $(call stage_env,pucch_engine) ECO_INPUT=eco_routed \
+	    ECO_OUTPUT=eco $(OPENROAD) flow/eco_vt.tcl)
 
 build/pucch_engine/eco.gds build/pucch_engine/eco.spef build/pucch_engine/eco.v build/pucch_engine/eco.def: \
     build/pucch_engine/eco.odb

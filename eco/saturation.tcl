@@ -57,6 +57,15 @@ proc saturation_cell {name type flavour place pins} {
     return $inst
 }
 
+# a name in the module of the instance it is placed at: that instance's
+# prefix up to its last divider, then the given name
+proc saturation_local_name {place name} {
+    if {[regexp {^(.*)/[^/]+$} [$place getName] -> prefix]} {
+        return $prefix/$name
+    }
+    return $name
+}
+
 proc saturation_net {name} {
     set block [ord::get_db_block]
     if {[$block findNet $name] ne "NULL"} {
@@ -80,18 +89,38 @@ proc saturation_patch {} {
         }
         lappend shift $net
     }
-    lassign $shift s0 s1 s2 s3
-    set mask_place [$block findInst "u_correlator/transformed\\\[[expr {23 * 21 + 20}]\\\]_reg"]
-    if {$mask_place eq "NULL"} {
+    # The decoder and the mask buffers stand among the drain registers.
+    set tree_place [$block findInst "u_correlator/drain_word\\\[120\\\]_reg"]
+    if {$tree_place eq "NULL"} {
         error "saturation: no register to place the mask at"
     }
     set added 0
-    set expected 21
+    set expected 0
+
+    # Each shift bit is driven in the grid buffer by a small gate (grid_desc[2]
+    # by an AOI21x1), which already drives the shifters. With the decoder's
+    # gates on the same net, the second try read 323 ps of slew there and
+    # 146 ps in the decoder's first gate. A buffer beside each driver takes
+    # the decoder's wire and gates off the driver's net.
+    set buffered {}
+    foreach bit {0 1 2 3} net $shift {
+        set driver [[$net getFirstOutput] getInst]
+        set tree [saturation_net u_correlator/saturate_shift$bit]
+        saturation_cell [saturation_local_name $driver saturate_shift_buffer$bit] BUFx4f SL $driver \
+            [list A $net Y $tree]
+        lappend buffered $tree
+        incr added
+        incr expected
+    }
+    lassign $buffered s0 s1 s2 s3
+
+    # decoder, SLVT and sized for its fanout: a and n3 drive four and seven
+    # gates
     set mask_cells {
         n1 INVx2 {A s1}
         n2 INVx2 {A s2}
-        n3 INVx2 {A s3}
-        a NOR2x1 {A s3 B s2}
+        n3 INVx3 {A s3}
+        a NOR2x2 {A s3 B s2}
         b NOR2x1 {A s1 B s0}
         c NAND2x1 {A s1 B s0}
         d OR2x2 {A n2 B b}
@@ -118,9 +147,10 @@ proc saturation_patch {} {
             lappend pins $pin [dict get $mask_net $source]
         }
         lappend pins Y $output
-        saturation_cell u_correlator/saturate_mask_${name}_cell $type L $mask_place $pins
+        saturation_cell u_correlator/saturate_mask_${name}_cell $type SL $tree_place $pins
         dict set mask_net $name $output
         incr added
+        incr expected
     }
     dict set mask_net m3 [dict get $mask_net a]
     dict set mask_net m7 [dict get $mask_net n3]
@@ -129,10 +159,6 @@ proc saturation_patch {} {
     # correlator. Unbuffered, the first try put 30 loads on an INVx2 (216 ps)
     # and 24 on an AND2x2, since the round's estimate read them as short, and
     # setup fell to -254.7 ps once routed.
-    set tree_place [$block findInst "u_correlator/drain_word\\\[120\\\]_reg"]
-    if {$tree_place eq "NULL"} {
-        error "saturation: no register to place the mask buffers at"
-    }
     for {set position 0} {$position < 11} {incr position} {
         set tree [saturation_net u_correlator/saturate_mask_tree$position]
         saturation_cell u_correlator/saturate_mask_buffer$position BUFx12f SL $tree_place \
@@ -264,7 +290,7 @@ proc saturation_patch {} {
     # count, by the cells made and by name in the database
     set found 0
     foreach inst [$block getInsts] {
-        if {[string match u_correlator/saturate_* [$inst getName]]} {
+        if {[string match */saturate_* [$inst getName]] || [string match saturate_* [$inst getName]]} {
             incr found
         }
     }
