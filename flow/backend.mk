@@ -51,6 +51,10 @@ build/$1/rerouted.gds build/$1/rerouted.spef build/$1/rerouted.v build/$1/rerout
 build/$1/hash/final: FORCE $3
 	$$(call stage_hash,$1,final,flow/eco_vt.tcl flow/write_routed.tcl $$(call common_inputs,$1) $3)
 
+# The marker nets are not routed again here (ECO_VT_MARKERS): the top's
+# routing stages read the engine's final views, and routing net11354 again
+# changed the engine's slow view, so it waits for the top's next rebuild from
+# its clock stage.
 build/$1/final.odb: build/$1/rerouted.odb build/$1/hash/final
 	@rm -f $$@ build/$1/final.gds
 	$$(call run_stage,$1,eco_vt,env $2 ECO_INPUT=rerouted ECO_OUTPUT=final $(OPENROAD) flow/eco_vt.tcl)
