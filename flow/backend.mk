@@ -48,16 +48,19 @@ build/$1/rerouted.odb: build/$1/repaired.odb build/$1/hash/rerouted
 
 build/$1/rerouted.gds build/$1/rerouted.spef build/$1/rerouted.v build/$1/rerouted.def: build/$1/rerouted.odb
 
+# A level that sets LEVEL_VT_MARKERS has the nets of the second round's
+# router markers routed again in this stage (ECO_VT_MARKERS). The engine does
+# not: the top's routing stages read the engine's final views, and routing
+# net11354 again changed the engine's slow view, so that waits for the top's
+# next rebuild from its clock stage.
 build/$1/hash/final: FORCE $3
-	$$(call stage_hash,$1,final,flow/eco_vt.tcl flow/write_routed.tcl $$(call common_inputs,$1) $3)
+	$$(call stage_hash,$1,final,flow/eco_vt.tcl flow/write_routed.tcl $$(call common_inputs,$1) $3,$(if \
+	    $($1_VT_MARKERS),ECO_VT_MARKERS=1))
 
-# The marker nets are not routed again here (ECO_VT_MARKERS): the top's
-# routing stages read the engine's final views, and routing net11354 again
-# changed the engine's slow view, so it waits for the top's next rebuild from
-# its clock stage.
 build/$1/final.odb: build/$1/rerouted.odb build/$1/hash/final
 	@rm -f $$@ build/$1/final.gds
-	$$(call run_stage,$1,eco_vt,env $2 ECO_INPUT=rerouted ECO_OUTPUT=final $(OPENROAD) flow/eco_vt.tcl)
+	$$(call run_stage,$1,eco_vt,env $2 ECO_INPUT=rerouted ECO_OUTPUT=final ECO_VT_MARKERS=$(if $($1_VT_MARKERS),1,0) \
+	    $(OPENROAD) flow/eco_vt.tcl)
 
 build/$1/final.gds build/$1/final.spef build/$1/final.v build/$1/final.def: build/$1/final.odb
 endef
@@ -125,6 +128,9 @@ endef
 $(eval $(call top_route_rules,9_cts,8_dpl.odb,$(ENGINE_INSERTION)))
 $(eval $(call top_route_rules,10_grt,9_cts.odb))
 $(eval $(call top_route_rules,11_route,10_grt.odb))
+# The top's views feed no other level, so its last stage routes its
+# markers' nets again.
+pucch_top_VT_MARKERS := 1
 $(eval $(call finish_rules,pucch_top,$(top_route_env),$(sort $(top_route_view_files) $(ENGINE_GDS))))
 
 # insertion delay, skew, clock-pin slew and the engines' lead, one session a
