@@ -261,6 +261,36 @@ is an estimate. The commit is the one whose files reproduce the run.
      - not finished
      - see record
      - see record
+   * - :doc:`engine_group_copies`
+     - 893da82
+     - threshold-voltage stage; sign-off run
+     - +4.8
+     - 0
+     - +5.6
+     - 0
+     - 1 router marker; drc passed
+     - 10,867
+     - 85,274
+   * - :doc:`engine_group_copies` (ECO)
+     - f7c75b4
+     - ECO round and threshold-voltage stage; sign-off run
+     - +4.5
+     - 0
+     - +3.4
+     - 0
+     - 2 router markers; drc passed
+     - 10,983
+     - 86,233
+   * - :doc:`top_pass_stations`
+     - 875111b
+     - detailed route, stopped in pass 53
+     - n/a
+     - n/a
+     - n/a
+     - 35
+     - 5 router markers
+     - n/a
+     - n/a
 
 In the placement rows, hold is before the clock tree and before any hold
 repair, and overflow and DRC are not run. The routed
@@ -282,4 +312,7 @@ corner. The row of
 :doc:`engine_group_copies` is its full sign-off run, hold at the fast
 corner, cell area without the SRAMs. The row of :doc:`top_pass_stations`
 is the main build's top after its clock stage, on placement estimates,
-with the overflow of its global route.
+with the overflow of its global route. The threshold-voltage rows give the
+sign-off run's setup and hold (for the ECO, setup from the stage log,
+whose sign-off slack check passes) and hold at the fast corner; the
+stopped top row gives the markers of its last full pass.

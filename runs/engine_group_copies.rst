@@ -210,8 +210,120 @@ earlier ECO's except names are taken out of ``signoff/pucch_engine_eco.toml``
 (no start cell moved), and equiv fails on
 ``u_correlator.scaling_last_reg`` alone, as above.
 
+Threshold-voltage stage
+-----------------------
+
+The second repair round's result missed setup by 0.4 ps on one endpoint.
+Commit 893da82 adds a stage after it (``flow/eco_vt.tcl``): the round now
+writes ``rerouted.*`` and the stage writes ``final.*``. It swaps the
+slowest cell of each register-to-register path under a 3 ps margin at the
+slow corner to the SLVT flavour of the same layout, one cell at a time,
+timed again after each, and undoes a swap that takes a pin under 5 ps of
+hold. Port paths are left alone, so the views stay as they were. Stage
+log (``build/pucch_engine/logs/eco_vt.log``)::
+
+    swap g_lane\[0\].u_lane/_22746_ INVx1_ASAP7_75t_L to INVx1_ASAP7_75t_SL, 74.8 ps on the path
+    swap u_correlator/_37958_ AND2x2_ASAP7_75t_R to AND2x2_ASAP7_75t_SL, 70.7 ps on the path
+    swap u_correlator/_44470_ OAI21x1_ASAP7_75t_R to OAI21x1_ASAP7_75t_SL, 60.6 ps on the path
+    vt swaps: 3 kept, 0 undone for hold, 0 port endpoints within the margin left alone, SLVT share 27.43%
+    slack slow max: worst 4.8 ps, total 0.0 ps, 0 failing endpoints
+    slack fast min: worst 6.0 ps, total 0.0 ps, 0 failing endpoints
+
+The LEF, the three Liberty views and the insertion delays are
+byte-identical to those before the stage, so the top's stages did not
+change. ``signoff run signoff/pucch_engine.toml --record`` on it::
+
+    FAIL  slack        36 of 37 items passed
+            fail pending/*: nothing fails under the pending row pucch_engine:slack: remove the row
+    OPEN  routing      5 of 6 items passed
+    OPEN  rtl          5 of 6 items passed
+    FAIL  record       0 of 1 items passed
+            note: 15 figures were written to runs/signoff.csv, not compared
+    figures: ... setup_slack_ns=0.004826 hold_slack_ns=0.005555 ...
+    SIGNOFF FAIL pucch_engine (not signed off): 25 passed; failed: slack, record; open: rtl, routing
+
+Both failures are pending rows that no longer fail; they are removed, and
+``runs/signoff.csv`` holds the renewed figures. Setup is +4.8 ps and hold
++5.6 ps at sign-off.
+
+The stage can also route again the nets that the round before's router
+report names (``ECO_VT_MARKERS=1``). On this database that took net11354,
+the one M4 short at the south corr buffer's west edge: 0 markers after
+14 minutes. It also changed the engine's slow view (the net is a write
+data net of the corr buffer), which the top's clock, global route and
+detailed route stages read, so the final stage leaves the short in place
+until the top is next rebuilt from its clock stage. The rerouted database
+was not kept.
+
+Saturation ECO, shift buffers
+-----------------------------
+
+The buffered ECO's worst path started at the grid buffer's shift bits:
+``grid_desc[3:0]`` are driven there by AOI21x1 gates, each with one load in
+the final database (1.0 to 2.0 fF), and the patch put the decoder's gates
+on them at the far end of the correlator (20 fF, 323 ps of slew). Commit
+f7c75b4 puts a BUFx4f (SLVT) beside each shift bit's driver and moves the
+decoder, in SLVT with its two widest gates upsized, among the drain
+registers next to the mask buffers (732 patch cells). The ECO round added
+953 cells (1.1%), left 2 router markers at the south corr buffer's west
+edge, and read, in its stage log::
+
+    u_grid_buf/_1216_/Y                  (AOI21x1)   42.3   688.3
+    u_grid_buf/saturate_shift_buffer3/Y  (BUFx4f)    31.9   720.2
+    u_correlator/saturate_mask_a_cell/Y  (NOR2x2)    80.0   800.2
+    u_correlator/saturate_mask_buffer2/Y (BUFx12f)   23.3   860.7
+    u_correlator/saturate_v9_group0_cell/Y (AO222x2) 144.0 1004.7
+    hold14022/Y, hold14023/Y (hold buffers on the flag)  33.7, 39.4
+    u_correlator/drain_word[81]_reg/D                        1190.0
+    -9.9   slack (VIOLATED)
+
+with 13 endpoints under 0 (-82.1 ps in all) and hold met (+3.4 ps at FF).
+The round now writes ``eco_routed.*``, and ``eco.*`` comes from the VT
+stage with its marker nets routed again (commit 2e65898). Its log
+(``build/pucch_engine/logs/eco_vt_saturation.log``)::
+
+    swap u_correlator/saturate_v9_group0_cell AO222x2_ASAP7_75t_L to AO222x2_ASAP7_75t_SL, 84.5 ps on the path
+    swap u_correlator/_56330_ OAI22x1_ASAP7_75t_R to OAI22x1_ASAP7_75t_SL, 53.0 ps on the path
+    ... 7 more
+    vt swaps: 9 kept, 0 undone for hold, 0 port endpoints within the margin left alone, SLVT share 27.28%
+    router markers of the round before: 2, signal nets routed again: 2
+    router violations: 2
+    slack slow max: worst 4.5 ps, total 0.0 ps, 0 failing endpoints
+    slack fast min: worst 3.4 ps, total 0.0 ps, 0 failing endpoints
+
+Routing the two marker nets again gave the same two markers: an M4
+spacing of ``u_correlator/saturate_shift1`` and an M4 short of net8068,
+both against the south corr buffer's obstruction within 20 nm of its west
+edge. A trial with M5 obstructions in a 70 nm strip along that edge
+during the route (the M4 pins of the edge leave no room for M4 pieces)
+had 10 markers after its sixth and seventh passes and was stopped.
+
+Its full ``signoff run signoff/pucch_engine_eco.toml`` (-j 3)::
+
+    OPEN  equiv        5 of 6 items passed
+    FAIL  slack        36 of 37 items passed
+            fail pending/*: nothing fails under the pending row pucch_engine_eco:slack: remove the row
+    FAIL  rtl          5 of 6 items passed
+            fail registers: 44 of 7744 registers' next states differ from the RTL: g_lane[0].u_lane.data_i[10], ...
+    FAIL  routing      5 of 7 items passed
+            fail rules/Metal_Spacing/M4: 1 ... inst:g_corr_bank[1].u_sram.u_ram and u_correlator/saturate_shift1 at 58.754 45.468 um
+            fail rules/Short/M4: 1 ... inst:g_corr_bank[1].u_sram.u_ram and net8068 at 58.778 53.820 um
+    PASS  drc          3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    FAIL  record       13 of 16 items passed
+            fail setup_slack_ns: 0.00448, recorded as -0.0268 (within 0.0163)
+            fail synth_cells: 75293, recorded as 77425 (within 1.55e+03)
+    figures: ... cell_area_um2=10983 ... setup_slack_ns=0.00448 hold_slack_ns=0.003374 ...
+    SIGNOFF FAIL pucch_engine_eco (not signed off): 25 passed; failed: rtl, routing, slack, record; open: equiv
+
+Setup (+4.5 ps) and hold (+3.4 ps at FF) are met. The slack row is taken
+out of ``signoff/pending`` and rows for rtl (the engine's lane cause) and
+routing are added; the record's slack and cell figures are renewed by
+``--only slack,size --record``. frozen, lvs, electrical, ir, clocks and
+crossings pass.
+
 Not run
 -------
 
-* The buffered ECO's full sign-off run, its views at the top (written) in
-  a top, and the ECO top.
+* The ECO's views in a top, and the ECO top.

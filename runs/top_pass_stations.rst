@@ -102,3 +102,22 @@ ends with 35 overflowing edges (995, 277, 87 and 27 congested cells after
 5, 10, 15 and 20 passes), left to the detailed router. Detailed routing
 had 4,757 markers after its second pass when these figures were taken;
 the rest of the run had not finished.
+
+The detailed route ran again from the saved global route (the session
+before had ended in it). Markers after each pass
+(``build/pucch_top/logs/11_route.log``, kept as a copy)::
+
+    pass     0      1     2     3     4    5    8   10   12   14   16   20   22   26   30-52
+    markers  14,258 5,168 4,483 1,508 1,174 951 634 358  237  193  101  32   12   8    5
+
+The last five, from pass 30 on, are M3 and M6 spacings between the
+supply stripes at x = 5.7 um and hold-buffer nets, and one M4 short
+between two of them, all within 6 um of the west pins at y = 183 to
+195 um. Stubborn-tile passes took 15 minutes each, and the 53rd ran for
+over an hour on a single thread, so the run was stopped there, with no
+routed database. In the band x < 15 um, y = 175 to 205 um, the global
+route database holds 2,662 cells: 1,304 hold buffers, 641 input buffers
+and 604 dispatcher cells, beside 159 pins. The passing bus's inputs need
+about 130 ps of hold delay each (the derates on the clock path to the
+station, with no common path to take back from a port), and hold repair
+puts it next to the pins.
