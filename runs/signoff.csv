@@ -22,11 +22,11 @@ pucch_engine_eco,core_area_um2,29118
 pucch_engine_eco,die_area_um2,29859.8
 pucch_engine_eco,excepted_endpoints,0
 pucch_engine_eco,exceptions,1
-pucch_engine_eco,hold_slack_ns,0.005915
+pucch_engine_eco,hold_slack_ns,0.003374
 pucch_engine_eco,period_ns,0.8138
 pucch_engine_eco,power_mw,65.6077
-pucch_engine_eco,setup_slack_ns,-0.0268
-pucch_engine_eco,synth_cells,77425
+pucch_engine_eco,setup_slack_ns,0.00448
+pucch_engine_eco,synth_cells,75293
 pucch_engine_eco,wire_length_um,505873
 pucch_top,bench_detections_per_slot,3201
 pucch_top,bench_prb_interval_cycles,1537
