@@ -323,6 +323,35 @@ routing are added; the record's slack and cell figures are renewed by
 ``--only slack,size --record``. frozen, lvs, electrical, ir, clocks and
 crossings pass.
 
+The rtl check's lane registers
+------------------------------
+
+The full run's rtl check lists the RTL's ``booth_sum[57]`` (element 3,
+digit 12) as a register with no partner in the final netlist, then
+``turn_i[3]`` bits 8 to 17 and ``rotated_i``/``rotated_q[3]`` bits 1 to 10,
+which depend on it, and ``data_i``/``data_q`` read those. The cosine and
+sine are seven bits each, so their sum is at most 254 and bits 9 and 8 of
+the ten-bit value are 0: digit 12 equals digit 11, and digits 13 and 14
+are 0. Synthesis merges the two registers and removes the constant ones
+(the final netlist has ``booth_sum`` bits 0 to 11, 15 to 26, 30 to 41 and
+45 to 56); the check paired the merges of elements 0 to 2 and not that of
+element 3.
+
+A trial in a separate worktree (its own build folder, THREADS=6)
+registered only digits 11 to 0 (``booth_sum_low``) and formed digit 12 from
+digit 11, with 13 and 14 at 0, which changes no function. ``signoff run
+--only rtl -D stage=2_floorplan`` on its synthesized netlist::
+
+    pass registers 7557 of 7778 registers' next states proved equal to the RTL
+    pass random 0 differences from the RTL in 64 random runs of 20000 cycles
+
+and bench, coverage and mutants pass on it. Its synthesis came out at
+76,543 cells (75,129 before) and 31.8% SLVT, and its placed engine at
+29.4% SLVT (23,212 of 79,032), which fails the CI's check of the share at
+placement (28%), so the change is not in the head. The trial engine was
+still in its repair rounds at this record (routed with no marker; -17.8 ps
+at SS and -29.4 ps of hold at FF after the first round).
+
 Not run
 -------
 

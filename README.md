@@ -65,7 +65,7 @@ detailed routing (`runs/top_pass_stations.rst`). What is closed:
 
 * specification, interface, integration notes and review table (`doc/`);
 * the bit-accurate reference model and its generated cases;
-* RTL of both levels, frozen at commit fdbfc44, with four changes after
+* RTL of both levels, frozen at commit fdbfc44, with three changes after
   the freeze, each with its reason (`runs/rtl_freeze.rst`). Coverage is
   97.8% of lines and 98.5% of branches in the engine and 98.4% and 98.8%
   in the top, with no exclusion, and mutants 96.7% (engine) and 90.0%
@@ -93,14 +93,15 @@ What is open, each with its figure in `signoff/pending`:
 
 * the engine's rtl check: 44 lane registers whose next states it does not
   prove, since it pairs no register with one that synthesis merges
-  (Booth digit 12 of cosine + sine equals digit 11). The RTL change of the
-  head (`runs/rtl_freeze.rst`) registers only digits 11 to 0; on its
-  synthesized netlist the rtl check passes, and the engine has not yet
-  been rebuilt on it, so the engine's layout is older than the head's RTL;
+  (Booth digit 12 of cosine + sine equals digit 11). A trial RTL change
+  that registers only digits 11 to 0 passed the rtl check on its
+  synthesized netlist, but its placed engine holds 29.4% SLVT cells, over
+  the 28% that CI checks at placement, so it is not in the head
+  (`runs/engine_group_copies.rst`);
 * the engine's one M4 short at the south corr buffer's west edge.
   Routing its net again in the threshold-voltage stage cleared it, but
-  changed the engine's slow view, which the top's routing stages read;
-  the head routes it again in the engine's next build;
+  changed the engine's slow view, which the top's routing stages read, so
+  it waits for the next build of both;
 * the saturation ECO: its equiv check (`u_correlator.scaling_last_reg`,
   which the two syntheses take from different ones of several equal
   registers), its rtl check (as the engine's) and two router markers at
