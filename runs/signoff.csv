@@ -27,6 +27,7 @@ pucch_engine_eco,period_ns,0.8138
 pucch_engine_eco,power_mw,65.6077
 pucch_engine_eco,setup_slack_ns,0.00448
 pucch_engine_eco,synth_cells,75293
+pucch_engine_eco,timed_endpoints,41827
 pucch_engine_eco,wire_length_um,505873
 pucch_top,bench_detections_per_slot,3201
 pucch_top,bench_prb_interval_cycles,1537
