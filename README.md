@@ -137,8 +137,8 @@ floorplan and scan check, the SLVT share), `signoff run --early` on the
 engine's placed database and on the top's synthesized netlist, the
 top's floorplan check on its power-grid database, and the saturation
 ECO's bench at both levels on its patched RTL. A run from an empty
-build folder took 23 minutes on this machine with four threads (commit
-bc2c350).
+build folder took 22 minutes on this machine with four threads (commit
+80266f8).
 
 | command | result |
 | --- | --- |
