@@ -52,6 +52,7 @@ script_7_resize := resize
 script_8_dpl := detail_place
 hooks_2_floorplan := floorplan pins
 hooks_3_pdn := pdn
+sources_7_resize := flow/vt.tcl
 
 # The top places its pins on tracks that its grid leaves clear.
 pucch_top_hooks_2_floorplan := floorplan

@@ -70,7 +70,7 @@ build/pucch_engine/eco_routed.gds build/pucch_engine/eco_routed.spef build/pucch
 # the last setup misses of the ECO round, by threshold-voltage swaps, as for
 # the final database, and the nets of the round's router markers routed again
 build/pucch_engine/hash/eco: FORCE
-	$(call stage_hash,pucch_engine,eco,flow/eco_vt.tcl flow/write_routed.tcl $(call common_inputs,pucch_engine),ECO_VT_MARKERS=1)
+	$(call stage_hash,pucch_engine,eco,flow/eco_vt.tcl flow/vt.tcl flow/write_routed.tcl $(call common_inputs,pucch_engine),ECO_VT_MARKERS=1)
 
 build/pucch_engine/eco.odb: build/pucch_engine/eco_routed.odb build/pucch_engine/hash/eco
 	@rm -f $@ build/pucch_engine/eco.gds

@@ -54,7 +54,7 @@ build/$1/rerouted.gds build/$1/rerouted.spef build/$1/rerouted.v build/$1/rerout
 # net11354 again changed the engine's slow view, so that waits for the top's
 # next rebuild from its clock stage.
 build/$1/hash/final: FORCE $3
-	$$(call stage_hash,$1,final,flow/eco_vt.tcl flow/write_routed.tcl $$(call common_inputs,$1) $3,$(if \
+	$$(call stage_hash,$1,final,flow/eco_vt.tcl flow/vt.tcl flow/write_routed.tcl $$(call common_inputs,$1) $3,$(if \
 	    $($1_VT_MARKERS),ECO_VT_MARKERS=1))
 
 build/$1/final.odb: build/$1/rerouted.odb build/$1/hash/final

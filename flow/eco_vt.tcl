@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/vt.tcl
 if {[info exists ::env(BUILD_DIR)]} {
     set out $::env(BUILD_DIR)
 }
@@ -58,48 +59,6 @@ proc report_slack {label} {
         puts [format "slack %s %s: setup %.1f ps, hold %.1f ps" $label $corner \
             [corner_worst $corner max] [corner_worst $corner min]]
     }
-}
-
-proc slvt_share {} {
-    set total 0
-    set slvt 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [[$inst getMaster] getName]
-        if {[regexp {^(FILLER|TAPCELL|DECAP)} $name] || ![regexp {_ASAP7_75t_(R|L|SL)$} $name]} continue
-        incr total
-        if {[string match *_ASAP7_75t_SL $name]} {
-            incr slvt
-        }
-    }
-    return [expr {double($slvt) / $total}]
-}
-
-proc same_layout {a b} {
-    set shapes {}
-    foreach name [list $a $b] {
-        set master [[ord::get_db] findMaster $name]
-        set pins [list [$master getWidth] [$master getHeight]]
-        foreach mterm [$master getMTerms] {
-            foreach mpin [$mterm getMPins] {
-                foreach box [$mpin getGeometry] {
-                    lappend pins [list [$mterm getName] [[$box getTechLayer] getName] \
-                        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                }
-            }
-        }
-        lappend shapes [lsort $pins]
-    }
-    return [expr {[lindex $shapes 0] eq [lindex $shapes 1]}]
-}
-
-proc on_clock {inst} {
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            return 1
-        }
-    }
-    return 0
 }
 
 # worst hold slack over an instance's output pins
@@ -185,13 +144,13 @@ for {set pass 0} {[llength $swaps] < $max_swaps} {incr pass} {
         break
     }
     if {!$done} break
-    if {[slvt_share] > $vt_limit} {
-        error [format "SLVT share %.2f%% over %.2f%% after %d swaps" [expr {100 * [slvt_share]}] \
+    if {[slvt_fraction] > $vt_limit} {
+        error [format "SLVT share %.2f%% over %.2f%% after %d swaps" [expr {100 * [slvt_fraction]}] \
             [expr {100 * $vt_limit}] [llength $swaps]]
     }
 }
 puts [format "vt swaps: %d kept, %d undone for hold, %d port endpoints within the margin left alone, SLVT share %.2f%%" \
-    [llength $swaps] $undone [dict size $port_paths] [expr {100 * [slvt_share]}]]
+    [llength $swaps] $undone [dict size $port_paths] [expr {100 * [slvt_fraction]}]]
 report_slack swapped
 
 # Router markers that the round before left (ECO_VT_MARKERS = 1). Its

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/vt.tcl
 load_stage 6_stitch
 
 # ties next to their loads
@@ -13,6 +14,10 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10
+
+# SLVT share at most 26% from here on (flow/vt.tcl), under the requirements'
+# 28% with room for the clock tree's and the repairs' choices
+cap_slvt_share 0.26 60 500
 
 # Repair buffers the wires that cross the engines to reach pins beyond the
 # rows, and may leave a buffer where no row is. Each such cell is moved onto
