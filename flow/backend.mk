@@ -49,10 +49,8 @@ build/$1/rerouted.odb: build/$1/repaired.odb build/$1/hash/rerouted
 build/$1/rerouted.gds build/$1/rerouted.spef build/$1/rerouted.v build/$1/rerouted.def: build/$1/rerouted.odb
 
 # A level that sets LEVEL_VT_MARKERS has the nets of the second round's
-# router markers routed again in this stage (ECO_VT_MARKERS). The engine does
-# not: the top's routing stages read the engine's final views, and routing
-# net11354 again changed the engine's slow view, so that waits for the top's
-# next rebuild from its clock stage.
+# router markers routed again in this stage (ECO_VT_MARKERS). The nets
+# routed again can change a level's views, which the level above reads.
 build/$1/hash/final: FORCE $3
 	$$(call stage_hash,$1,final,flow/eco_vt.tcl flow/vt.tcl flow/write_routed.tcl $$(call common_inputs,$1) $3,$(if \
 	    $($1_VT_MARKERS),ECO_VT_MARKERS=1))
@@ -65,6 +63,7 @@ build/$1/final.odb: build/$1/rerouted.odb build/$1/hash/final
 build/$1/final.gds build/$1/final.spef build/$1/final.v build/$1/final.def: build/$1/final.odb
 endef
 
+pucch_engine_VT_MARKERS := 1
 $(eval $(call finish_rules,pucch_engine,$(call stage_env,pucch_engine)))
 
 # insertion delay, skew and clock-pin slew, one session a corner and mode
@@ -128,8 +127,6 @@ endef
 $(eval $(call top_route_rules,9_cts,8_dpl.odb,$(ENGINE_INSERTION)))
 $(eval $(call top_route_rules,10_grt,9_cts.odb))
 $(eval $(call top_route_rules,11_route,10_grt.odb))
-# The top's views feed no other level, so its last stage routes its
-# markers' nets again.
 pucch_top_VT_MARKERS := 1
 $(eval $(call finish_rules,pucch_top,$(top_route_env),$(sort $(top_route_view_files) $(ENGINE_GDS))))
 

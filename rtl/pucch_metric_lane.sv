@@ -83,6 +83,10 @@ module pucch_metric_lane
   logic [3:0][14:0] booth_cos;
   logic [3:0][14:0] booth_difference;
   logic [3:0][14:0] booth_sum;
+  // cosine + sine is at most 254, so bits 9 and 8 of the sum are 0: digit
+  // 12 equals digit 11, and digits 13 and 14 are 0. Only digits 11 to 0 are
+  // registered.
+  logic [3:0][11:0] booth_sum_low;
   logic [3:0][1:0]  quadrant_2;
   logic [3:0][1:0]  quadrant;
 
@@ -96,10 +100,14 @@ module pucch_metric_lane
     always_ff @(posedge clk) begin
       booth_cos[j] <= booth_digits(10'(cosine));
       booth_difference[j] <= booth_digits(10'(cosine) - 10'(sine));
-      booth_sum[j] <= booth_digits(10'(cosine) + 10'(sine));
+      booth_sum_low[j] <= 12'(booth_digits(10'(cosine) + 10'(sine)));
       quadrant_2[j] <= phase[j][6:5];
       quadrant[j] <= quadrant_2[j];
     end
+  end
+
+  for (genvar j = 0; j < 4; j++) begin : g_booth_sum
+    assign booth_sum[j] = {2'b00, booth_sum_low[j][11], booth_sum_low[j]};
   end
 
   // rotation by three products, as U = cI A + cQ B = A (cI + cQ) - cQ (A - B)

@@ -102,3 +102,26 @@ the function is unchanged. This change has been synthesized and placed
 (placement slack +17.1 ps against +12.4 ps before it, no correlator path
 among the worst) but not routed; its routed timing is not known.
 
+
+Registered Booth digits of cosine + sine (``rtl/pucch_metric_lane.sv``)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Reason: the rtl check of the engine's full sign-off run on the per-group
+selects (:doc:`engine_group_copies`): 44 of 7,744 registers' next states
+differ from the RTL, ``data_i`` and ``data_q`` bits 1 to 11 of both lanes.
+Its notes list the RTL's ``booth_sum[57]`` (element 3, digit 12) as a
+register with no partner, then ``turn_i[3]`` bits 8 to 17 and
+``rotated_i``/``rotated_q[3]`` bits 1 to 10, which depend on it, and
+``data_i``/``data_q`` read those. The cosine and sine are seven bits each,
+so their sum is at most 254 and bits 9 and 8 of the ten-bit value are 0:
+digit 12 equals digit 11, and digits 13 and 14 are 0. Synthesis merges
+the two registers and removes the constant ones, and the check did not
+pair the merged one.
+
+Change: ``booth_sum_low`` registers digits 11 to 0, and ``booth_sum`` is
+formed from it with digit 12 equal to digit 11 and digits 13 and 14 at 0,
+so the function is unchanged. ``signoff run --only rtl`` on this RTL's
+synthesized netlist (its floorplan database, no scan): ports, outputs,
+clocks, resets and macros pass, 7,557 of 7,778 registers are proved and
+the rest show no difference in 64 random runs of 20,000 cycles.
+``--only bench`` passes (15 of 15).
