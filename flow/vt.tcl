@@ -98,6 +98,10 @@ proc cap_slvt_share {target margin batch} {
             replace_cell [lindex $candidate 1] [lindex $candidate 2]
             incr swapped
         }
+        # the next batch's slacks on fresh estimates: the timing that follows
+        # a batch of replace_cell alone read -156 ps where a new estimate of
+        # the same database read +22.7 ps
+        estimate_parasitics -placement
     }
     puts [format "SLVT cells back to LVT: %d, SLVT share %.2f%%" $swapped [expr {100 * [slvt_fraction]}]]
 }
