@@ -541,20 +541,7 @@ set after_setup [llength [$block getInsts]]
 # derates' spread of the tree (130 ps at the slow corner) of delay. The
 # west station, fenced beside the passing bus's pins, needs that on each of
 # its 513 inputs: 10% of the cells (1,988 buffers) left -15.8 ps.
-# The kit's delay cells (HB1xp67 to HB4xp67, RVT) serve this repair alone:
-# the platform's *xp* pattern bars them with the weak cells. HB4xp67 gives
-# about 75 ps at the slow corner for 0.102 um2, BUFx2 26 ps for 0.073, and
-# the repair takes the cell of most delay per area. Built with buffers, the
-# top put 1,304 hold buffers within 15 um of the west pins (2,662 cells
-# there in all), where detailed routing kept 5 markers after 52 passes.
-set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
-set delay_names [lsort -unique [lmap cell $delay_cells { get_name $cell }]]
-if {[llength $delay_names] != 4} {
-    error "delay cells: [llength $delay_names] of HB1xp67 to HB4xp67 found"
-}
-unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 25
-set_dont_use $delay_cells
 set hold_buffers 0
 foreach inst [$block getInsts] {
     if {[string match hold* [$inst getName]]} {
