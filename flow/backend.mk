@@ -111,7 +111,7 @@ top_route_env = LEVEL=pucch_top SDC_FILE=constraints/pucch_top_func.sdc EXTRA_VI
 
 script_top_9_cts := top_cts
 script_top_10_grt := top_global_route
-script_top_11_route := detail_route
+script_top_11_route := top_detail_route
 
 # $(call top_route_rules,CHECKPOINT,PREVIOUS,INPUTS)
 define top_route_rules
@@ -126,7 +126,7 @@ endef
 
 $(eval $(call top_route_rules,9_cts,8_dpl.odb,$(ENGINE_INSERTION)))
 $(eval $(call top_route_rules,10_grt,9_cts.odb))
-$(eval $(call top_route_rules,11_route,10_grt.odb))
+$(eval $(call top_route_rules,11_route,10_grt.odb,flow/detail_route.tcl))
 pucch_top_VT_MARKERS := 1
 $(eval $(call finish_rules,pucch_top,$(top_route_env),$(sort $(top_route_view_files) $(ENGINE_GDS))))
 
