@@ -121,3 +121,37 @@ and 604 dispatcher cells, beside 159 pins. The passing bus's inputs need
 about 130 ps of hold delay each (the derates on the clock path to the
 station, with no common path to take back from a port), and hold repair
 puts it next to the pins.
+
+Delay cells for the inputs' hold (tried, taken out)
+---------------------------------------------------
+
+Commit eb4357c let the clock stage's hold repair use the kit's delay
+cells HB1xp67 to HB4xp67 (RVT), which the platform's ``*xp*`` pattern bars
+with the weak cells. The repair takes the buffer of most delay per area,
+and HB4xp67 gives about 75 ps at SS for 0.102 um2 against 26 ps for a
+BUFx2's 0.073 um2, so the passing bus's inputs would take two cells where
+they took five. Clock stage from the same placement and views
+(THREADS=6, worktree build, ``logs/9_cts.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold cells
+     - Cells named hold*
+     - Setup after the stage (ps)
+     - Hold after the stage (ps)
+   * - buffers (flow before)
+     - 1,826
+     - -12.6
+     - +6.6
+   * - HB1xp67 to HB4xp67 allowed
+     - 764 (1,020 HB4xp67 in all)
+     - -75.7
+     - -4.7
+
+The repair takes HB4xp67 alone, in steps far coarser than a buffer's, and
+its weak output gives slow edges: at SS, with the late derate, the two in
+front of ``re_data[7]``'s input buffer took 127.5 and 142.5 ps (62 ps
+slew at 2.4 fF), about twice the roughly 130 ps that such an input needs
+for hold, and that path missed setup by 84.1 ps (one-corner timing of the
+stage's database). Commit 7da5c3e takes the change out.
