@@ -2,18 +2,18 @@ name,figure,value
 pucch_engine,bench_detections_per_slot,3201
 pucch_engine,bench_prb_interval_cycles,1537
 pucch_engine,bench_report_latency_cycles,1985
-pucch_engine,cell_area_um2,10867
+pucch_engine,cell_area_um2,10944.2
 pucch_engine,core_area_um2,29118
 pucch_engine,die_area_um2,29859.8
 pucch_engine,excepted_endpoints,0
 pucch_engine,exceptions,1
-pucch_engine,hold_slack_ns,0.005555
+pucch_engine,hold_slack_ns,0.007746
 pucch_engine,period_ns,0.8138
-pucch_engine,power_mw,64.8675
-pucch_engine,setup_slack_ns,0.004826
-pucch_engine,synth_cells,75129
-pucch_engine,timed_endpoints,41827
-pucch_engine,wire_length_um,504038
+pucch_engine,power_mw,64.8333
+pucch_engine,setup_slack_ns,0.009462
+pucch_engine,synth_cells,76543
+pucch_engine,timed_endpoints,41866
+pucch_engine,wire_length_um,506022
 pucch_engine_eco,bench_detections_per_slot,3201
 pucch_engine_eco,bench_prb_interval_cycles,1537
 pucch_engine_eco,bench_report_latency_cycles,1985
