@@ -291,6 +291,16 @@ is an estimate. The commit is the one whose files reproduce the run.
      - 5 router markers
      - n/a
      - n/a
+   * - :doc:`engine_booth_digits`
+     - b0d6522
+     - threshold-voltage stage; sign-off run (SIGNOFF PASS)
+     - +9.5
+     - 0
+     - +7.7
+     - 0
+     - 0 router markers; drc passed
+     - 10,944
+     - 85,727
 
 In the placement rows, hold is before the clock tree and before any hold
 repair, and overflow and DRC are not run. The routed

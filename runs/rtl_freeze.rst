@@ -125,3 +125,5 @@ synthesized netlist (its floorplan database, no scan): ports, outputs,
 clocks, resets and macros pass, 7,557 of 7,778 registers are proved and
 the rest show no difference in 64 random runs of 20,000 cycles.
 ``--only bench`` passes (15 of 15).
+The engine built from it (:doc:`engine_booth_digits`) passes the full
+sign-off run, rtl included (7 of 7 items).
