@@ -155,3 +155,42 @@ survivors as before (the lane's saturation constant bit 6, and two in the
 decision's control), each listed in :doc:`bench_and_mutants`. The record
 check is not applicable in a run with ``--record``, which wrote the 15
 figures to ``runs/signoff.csv``.
+
+Saturation ECO on this engine
+-----------------------------
+
+``make eco-engine eco-engine-views`` (THREADS=6) in the main build folder,
+on this engine's final database, and ``make eco-synth`` for the patched
+RTL's synthesis (77,070 cells, 30.0% SLVT):
+
+* ECO round (2,017 s): 85,733 cells before, 86,573 after, 840 added
+  (0.98%), 0 removed, 2 resized, 5 swapped to another threshold voltage;
+  detailed route 35 markers after its first pass, 0 after the last; setup
+  -15.5 ps at SS (17 endpoints), hold +17.4 ps at SS and +7.9 ps at FF.
+* Threshold-voltage stage (210 s): 21 swaps, none undone; setup +4.0 ps,
+  hold +7.9 ps at FF; SLVT 25.70%; no marker, so no net routed again.
+
+``signoff run -j 3 signoff/pucch_engine_eco.toml --out
+build/signoff/pucch_engine_eco --record``, with the pending rows of the
+ECO's equiv, rtl and routing taken out first:
+
+::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS pucch_engine_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Figures: setup +4.0 ps, hold +7.9 ps, cell area 11,051 um2, IR drop
+0.27% and 0.31%, 75,643 cells under the size bar of 78,000 (buffers and
+ties aside). The equiv miss of the earlier ECO (``scaling_last_reg``, two
+syntheses taking the drain antenna's bit 1 from different equal
+registers) does not occur here. The mutants keep the same three
+survivors as the engine's.
+
+Scan shift simulation (``scripts/scan_shift.py``) on both final netlists:
+four chains of 1,897 to 1,898 flops each, every one PASS, in
+``build/pucch_engine/final.v`` and ``build/pucch_engine/eco.v``.

@@ -17,18 +17,18 @@ pucch_engine,wire_length_um,506022
 pucch_engine_eco,bench_detections_per_slot,3201
 pucch_engine_eco,bench_prb_interval_cycles,1537
 pucch_engine_eco,bench_report_latency_cycles,1985
-pucch_engine_eco,cell_area_um2,11161
+pucch_engine_eco,cell_area_um2,11051.4
 pucch_engine_eco,core_area_um2,29118
 pucch_engine_eco,die_area_um2,29859.8
 pucch_engine_eco,excepted_endpoints,0
 pucch_engine_eco,exceptions,1
-pucch_engine_eco,hold_slack_ns,0.003374
+pucch_engine_eco,hold_slack_ns,0.007866
 pucch_engine_eco,period_ns,0.8138
-pucch_engine_eco,power_mw,65.6077
-pucch_engine_eco,setup_slack_ns,0.00448
-pucch_engine_eco,synth_cells,75293
-pucch_engine_eco,timed_endpoints,41827
-pucch_engine_eco,wire_length_um,505873
+pucch_engine_eco,power_mw,64.8654
+pucch_engine_eco,setup_slack_ns,0.003964
+pucch_engine_eco,synth_cells,77070
+pucch_engine_eco,timed_endpoints,41866
+pucch_engine_eco,wire_length_um,514456
 pucch_top,bench_detections_per_slot,3201
 pucch_top,bench_prb_interval_cycles,1537
 pucch_top,bench_report_latency_cycles,1985
