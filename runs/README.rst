@@ -301,6 +301,16 @@ is an estimate. The commit is the one whose files reproduce the run.
      - 0 router markers; drc passed
      - 10,944
      - 85,727
+   * - :doc:`engine_booth_digits` (ECO)
+     - b0d6522
+     - ECO round and threshold-voltage stage; sign-off run (SIGNOFF PASS)
+     - +4.0
+     - 0
+     - +7.9
+     - 0
+     - 0 router markers; drc passed
+     - 11,051
+     - 86,573
 
 In the placement rows, hold is before the clock tree and before any hold
 repair, and overflow and DRC are not run. The routed
