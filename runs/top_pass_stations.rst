@@ -155,3 +155,33 @@ front of ``re_data[7]``'s input buffer took 127.5 and 142.5 ps (62 ps
 slew at 2.4 fF), about twice the roughly 130 ps that such an input needs
 for hold, and that path missed setup by 84.1 ps (one-corner timing of the
 stage's database). Commit 7da5c3e takes the change out.
+
+Detailed route ended after pass 52
+----------------------------------
+
+Commit addc8ac ends the top's detailed route after its 52nd pass
+(``flow/top_detail_route.tcl``, ``-droute_end_iter 52``). The run started
+again from the same global route (the main build's ``10_grt.odb`` on the
+views of the engine of :doc:`engine_group_copies`, copied into a worktree
+at commit 8b72a09 with that change and a build folder of its own,
+THREADS=6). It repeated the earlier run pass for pass (the same marker
+reports after passes 5 to 45) and stopped after pass 52, in 8,925 s, with
+the same 5 markers::
+
+    Metal Spacing  M3  VSS and net16188   at 5.745 183.583 um
+    Metal Spacing  M3  VSS and net16098   at 5.745 194.383 um
+    Metal Spacing  M6  VDD and net17056   at 5.865 192.992 um
+    Metal Spacing  M3  VSS and net15139   at 5.745 194.956 um
+    Short          M4  net15911 and net16303 at 6.037 194.448 um
+
+Passes 43 and 46 were on stubborn tiles, 14.5 minutes each. On the
+routed database's extraction (``logs/routed.log``)::
+
+    slack slow max: worst -163.4 ps, total -5459.7 ps, 185 failing endpoints
+    slack slow min: worst -4.3 ps, total -18.6 ps, 15 failing endpoints
+    slack fast max: worst 92.0 ps, total 0.0 ps, 0 failing endpoints
+    slack fast min: worst -11.5 ps, total -1026.7 ps, 205 failing endpoints
+
+The first repair round started next. It routes every net globally
+afresh and its detailed route runs on all signal nets (2,898, 2,045 and
+659 markers after its first three passes).
