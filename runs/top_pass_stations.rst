@@ -174,7 +174,8 @@ the same 5 markers::
     Metal Spacing  M3  VSS and net15139   at 5.745 194.956 um
     Short          M4  net15911 and net16303 at 6.037 194.448 um
 
-Passes 43 and 46 were on stubborn tiles, 14.5 minutes each. On the
+Passes 22, 28, 32, 35, 39, 43 and 46 were on stubborn tiles; 43 and 46
+took 14.5 and 15.4 minutes. On the
 routed database's extraction (``logs/routed.log``)::
 
     slack slow max: worst -163.4 ps, total -5459.7 ps, 185 failing endpoints
