@@ -73,8 +73,8 @@ engine before that (frozen RTL of commit fdbfc44, flow of commit 5a3aa94,
   the freeze, each with its reason (`runs/rtl_freeze.rst`). Coverage is
   97.8% of lines and 98.5% of branches in the engine (full sign-off run)
   and 98.4% and 98.8% in the top, with no exclusion; the engine's mutants
-  keep the same three survivors, each explained in
-  `runs/bench_and_mutants.rst`;
+  keep the same three survivors, each argued unreachable or equivalent
+  in `runs/bench_and_mutants.rst` (by reasoning; no proof was run);
 * constraints by mode and level, which pass `signoff run --early` at both
   levels;
 * the engine: synthesis, scan, placement with the SLVT cap, clock tree,
