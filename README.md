@@ -22,7 +22,8 @@ earlier engine's views in `runs/pictures/pucch_top_routed.png` (run
 
 Figures come from the runs recorded in `runs/`, whose table names each
 run's commit. Bench figures are from `signoff run --only design,bench` at
-commit fdbfc44. Placement slack is at the slow corner with placement
+commit fdbfc44, and the same in the engine's full sign-off run
+(`runs/engine_booth_digits.rst`). Placement slack is at the slow corner with placement
 parasitics and ideal clocks, so it is an estimate. Routed figures are on
 extracted parasitics. Every figure through an SRAM rests on the macros'
 typical-only views.
