@@ -186,3 +186,31 @@ routed database's extraction (``logs/routed.log``)::
 The first repair round started next. It routes every net globally
 afresh and its detailed route runs on all signal nets (2,898, 2,045 and
 659 markers after its first three passes).
+
+The top on the engine of :doc:`engine_booth_digits`
+-------------------------------------------------
+
+``make top-route`` (THREADS=8) in the main build folder rebuilt the top
+from synthesis, since the engine's placement views changed. Against the
+earlier engine's views (the worktree run above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Earlier engine's views
+     - This engine's views
+   * - hold buffers after the clock stage
+     - 1,826
+     - 1,676
+   * - setup / hold after the clock stage (placement, ps)
+     - -12.6 / +6.6
+     - -0.7 / -5.4
+   * - global route: overflowing edges after its full pass
+     - 35
+     - 122
+   * - global route: setup / hold on its parasitics before the clock nets' own route (ps)
+     - -388.2 / -296.2
+     - -306.5 / -251.6
+
+Its detailed route started at this record and had not finished.
