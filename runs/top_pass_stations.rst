@@ -214,3 +214,11 @@ earlier engine's views (the worktree run above):
      - -306.5 / -251.6
 
 Its detailed route started at this record and had not finished.
+
+The first repair round on the earlier engine's views (worktree run) put
+388 buffers in for slew and capacitance (417 nets), 10 for setup and 179
+for hold. On its placement estimates, setup was +3.4 ps at SS and hold
++10.0 ps at FF. Its detailed route of every signal net had 3 markers from
+pass 32 on (22,857 after pass 0, 50 after pass 16, 7 after pass 22), and
+was in its stubborn-tile pass 43 at this record, so the round's extracted
+figures are not known.
