@@ -104,7 +104,7 @@ among the worst) but not routed; its routed timing is not known.
 
 
 Registered Booth digits of cosine + sine (``rtl/pucch_metric_lane.sv``)
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Reason: the rtl check of the engine's full sign-off run on the per-group
 selects (:doc:`engine_group_copies`): 44 of 7,744 registers' next states

@@ -188,7 +188,7 @@ afresh and its detailed route runs on all signal nets (2,898, 2,045 and
 659 markers after its first three passes).
 
 The top on the engine of :doc:`engine_booth_digits`
--------------------------------------------------
+---------------------------------------------------
 
 ``make top-route`` (THREADS=8) in the main build folder rebuilt the top
 from synthesis, since the engine's placement views changed. Against the
