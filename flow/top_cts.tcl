@@ -227,15 +227,99 @@ set tap_nets {}
 for {set tap 0} {$tap < $tap_count} {incr tap} {
     lappend tap_nets [new_clock_net clock_tap_$tap]
 }
+
+# port taps
+# An input port's hold counts from the registers' mean arrival with the
+# early derate against its capture register's late one, about 10% of the
+# tree (90 ps at the slow corner), and no common path is credited. The
+# registers that capture the west inputs (the passing bus and the RE port)
+# hang on port taps of their own, fed beside their spine tap and clocked
+# port_lead earlier than the spine taps. The clocks check allows port
+# registers 5% of the period (40.7 ps) from the mean. With a lead of 36 ps
+# the port registers stood 23.6 to 41.1 ps ahead of the mean at the slow
+# corner on placement estimates (the tail on two gate clones of the west
+# station), so the lead is 28 ps.
+set port_lead 28.0
+set port_capture {}
+set port_tight {}
+set candidates {}
+foreach path [find_timing_paths -from [get_ports {pass_in_* re_*}] -group_path_count 100000 \
+        -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        dict set candidates [$inst getName] $pin
+    }
+}
+# A register whose setup is tight with ideal clocks (re_ready behind the RE
+# port's logic) stays on its spine tap. The slack is read once the paths
+# are listed, since a new query frees them.
+dict for {name pin} $candidates {
+    set slack [get_property $pin slack_max]
+    if {$slack > $port_lead + 30.0} {
+        dict set port_capture $name 1
+    } else {
+        dict set port_tight $name $slack
+    }
+}
+puts "port capture registers left on the spine taps for their setup slack: [dict size $port_tight]"
+proc port_sink {term} {
+    global port_capture
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+        return [dict exists $port_capture [$inst getName]]
+    }
+    if {![string match ICG* $master]} {
+        return 0
+    }
+    set registers 0
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        if {![dict exists $port_capture [[$load getInst] getName]]} {
+            return 0
+        }
+        incr registers
+    }
+    return [expr {$registers > 0}]
+}
+set port_nets {}
+set port_sinks 0
 foreach term [$clock_net getITerms] {
     if {![$term isInputSignal]} {
         continue
     }
     lassign [$term getAvgXY] found x y
     set tap [expr {min($tap_count - 1, max(0, int(($x - $spine_west) / $tap_pitch)))}]
+    set net [lindex $tap_nets $tap]
+    if {[port_sink $term]} {
+        if {![dict exists $port_nets $tap]} {
+            dict set port_nets $tap [new_clock_net clock_tap_${tap}_port]
+        }
+        set net [dict get $port_nets $tap]
+        incr port_sinks
+    }
     $term disconnect
-    $term connect [lindex $tap_nets $tap]
+    $term connect $net
 }
+# A tap whose sinks all capture ports is a port tap itself.
+set whole_port_taps {}
+dict for {tap net} $port_nets {
+    set regular [lindex $tap_nets $tap]
+    if {![llength [$regular getITerms]]} {
+        foreach term [$net getITerms] {
+            $term disconnect
+            $term connect $regular
+        }
+        odb::dbNet_destroy $net
+        dict set port_nets $tap $regular
+        lappend whole_port_taps $tap
+    }
+}
+puts "port capture registers: [dict size $port_capture], port tap sinks: $port_sinks, port taps:\
+    [dict keys $port_nets], of which whole taps: $whole_port_taps"
 
 # binary trunk
 # Every node stands midway between the two halves of its leaves, so the
@@ -279,6 +363,16 @@ for {set tap 0} {$tap < $tap_count} {incr tap} {
 trunk clock_trunk $leaves $root_net
 set trunk_root [$block findInst clock_trunk]
 
+# Each port tap's buffer stands beside its spine tap's and shares its input.
+dict for {tap net} $port_nets {
+    if {$tap in $whole_port_taps} {
+        continue
+    }
+    set leaf [[[lindex $tap_nets $tap] getFirstOutput] getInst]
+    lassign [$leaf getLocation] x y
+    place_buffer [$net getName] $tree_master $x $y [[$leaf findITerm A] getNet] $net
+}
+
 # engine branch
 # The engines' pins stand in four columns, one engine north and one south of
 # the spine in each. Each column gets one buffer between its two pins, and
@@ -304,7 +398,8 @@ puts "spine taps $tap_count, engine columns [llength $leaves]"
 
 # local trees below the taps, and the axi_clk tree
 clock_tree_synthesis \
-    -clk_nets [concat [lmap net $tap_nets { $net getName }] [$axi_net getName]] \
+    -clk_nets [concat [lsort -unique [lmap net [concat $tap_nets [dict values $port_nets]] { $net getName }]] \
+        [$axi_net getName]] \
     -buf_list BUFx12f_ASAP7_75t_R \
     -root_buf BUFx12f_ASAP7_75t_R \
     -sink_clustering_enable \
@@ -442,7 +537,7 @@ puts "delay elements, ps: [dict map {master delay} $element_delay { format %.1f 
 proc tap_gap {registers target} {
     return [expr {$target - [mean_arrival $registers]}]
 }
-foreach net $tap_nets {
+foreach net [lsort -unique [concat $tap_nets [dict values $port_nets]]] {
     set branches {}
     foreach term [$net getITerms] {
         set inst [$term getInst]
@@ -473,16 +568,34 @@ set tap_means [lmap registers $tap_registers {
 
 # Every tap gets at least one element, so that the latest one can be trimmed
 # as finely as the rest.
+# The port taps must reach port_lead ahead of that target with an element
+# of their own, so the target stands at least that far after the latest
+# port tap.
 set target [expr {[tcl::mathfunc::max {*}$tap_means] + [tcl::mathfunc::min {*}[dict values $element_delay]]}]
-foreach net $tap_nets registers $tap_registers {
-    if {![llength $registers]} {
+dict for {tap net} $port_nets {
+    set target [expr {max($target, [mean_arrival [tree_registers $net]] + $port_lead \
+        + [tcl::mathfunc::min {*}[dict values $element_delay]])}]
+}
+puts [format "tap target %.1f ps" $target]
+foreach net $tap_nets registers $tap_registers tap [lsearch -all $tap_nets *] {
+    if {![llength $registers] || $tap in $whole_port_taps} {
         continue
     }
     set tap_buffer [[$net getFirstOutput] getInst]
     lassign [close_gap [$net getName]_delay [$tap_buffer findITerm A] [list tap_gap $registers $target]] count left
     puts [format "%s: %d registers, %d delay buffers, %.1f ps left" [$net getName] [llength $registers] $count $left]
 }
-set spine_registers [concat {*}$tap_registers]
+set port_registers {}
+dict for {tap net} $port_nets {
+    set registers [tree_registers $net]
+    lassign [close_gap [$net getName]_delay [[[$net getFirstOutput] getInst] findITerm A] \
+        [list tap_gap $registers [expr {$target - $port_lead}]]] count left
+    puts [format "%s: %d registers, %d delay buffers, %.1f ps left" [$net getName] [llength $registers] $count $left]
+    lappend port_registers {*}$registers
+}
+set spine_registers [lsort -unique [concat {*}$tap_registers $port_registers]]
+puts [format "port registers %.1f ps, spine registers %.1f ps" [mean_arrival $port_registers] \
+    [mean_arrival $spine_registers]]
 puts "tap means after balancing: [lmap registers $tap_registers {
     expr {[llength $registers] ? [format %.0f [mean_arrival $registers]] : "-"}
 }]"

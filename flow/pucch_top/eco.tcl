@@ -12,6 +12,21 @@ set eco_global_route all
 set eco_congestion_iterations 20
 set eco_layer_adjustments {M2-M5 0.20 M6-M7 0.10}
 
+# Detailed route of a round
+# The first round's wires serve only the extraction that the second round
+# repairs on, and the second round routes every signal net again. The first
+# round's detailed route therefore ends after pass 20 (7 markers after pass
+# 22 on the earlier engine's views); the second ends after pass 52, as the
+# top's detailed route stage does (flow/top_detail_route.tcl), and the last
+# stage routes the nets of its markers again.
+set eco_route_end_iteration [expr {$eco_round == 1 ? 20 : 52}]
+if {[info commands stock_detailed_route] eq ""} {
+    rename detailed_route stock_detailed_route
+    proc detailed_route {args} {
+        stock_detailed_route {*}$args -droute_end_iter $::eco_route_end_iteration
+    }
+}
+
 # A full global route of the top takes the clock nets on detours, which the
 # global route stage mends by routing them alone. The repair rounds keep the
 # guides and wires of the clock nets that they leave as they were.
