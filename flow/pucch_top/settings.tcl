@@ -10,7 +10,7 @@ set pins_after_grid 1
 
 # placement
 # The passing bus, AXI and scan pins reach the spine over the engine rows.
-set place_density 0.6
+set place_density 0.45
 set place_padding 1
 set pins_over_macros 1
 
