@@ -311,6 +311,26 @@ is an estimate. The commit is the one whose files reproduce the run.
      - 0 router markers; drc passed
      - 11,051
      - 86,573
+   * - :doc:`top_port_taps`
+     - 8c8b282
+     - detailed route ended after pass 14; routed and extracted
+     - -115.5
+     - -10,775.4
+     - -14.6
+     - 112
+     - 106 router markers
+     - 2,966.3
+     - 20,465
+   * - :doc:`top_port_taps` (density 0.45)
+     - 1a68293
+     - global route; detailed route not finished
+     - -33.1
+     - see record
+     - +9.6
+     - 46
+     - not finished
+     - see record
+     - see record
 
 In the placement rows, hold is before the clock tree and before any hold
 repair, and overflow and DRC are not run. The routed
@@ -335,4 +355,8 @@ is the main build's top after its clock stage, on placement estimates,
 with the overflow of its global route. The threshold-voltage rows give the
 sign-off run's setup and hold (for the ECO, setup from the stage log,
 whose sign-off slack check passes) and hold at the fast corner; the
-stopped top row gives the markers of its last full pass.
+stopped top row gives the markers of its last full pass. The routed row of :doc:`top_port_taps` gives hold at the fast corner,
+the overflow of its global route, and the standard cells without fill and
+taps (own count on ``routed.odb``); its markers are those left where the
+route ends after pass 14, since the repair rounds route every signal net
+again. Its density row is the clock stage's log, on placement estimates.

@@ -141,6 +141,35 @@ minutes. Since each repair round routes every signal net again, commit
 8c8b282 ends the detailed route stage and the first round's route after
 pass 14; the second round's still ends after pass 52.
 
+Routed with port taps
+---------------------
+
+The port taps' top from its global route, with the detailed route ended
+after pass 14 (commit 8c8b282, THREADS=8; the same route at THREADS=6
+had given the same markers after each of its first nine passes): 3,611 s,
+170 markers after pass 14 and 106 in the router's final report. On the
+routed database's extraction (``logs/routed.log``)::
+
+    slack slow max: worst -115.5 ps, total -10775.4 ps, 294 failing endpoints
+    slack slow min: worst -4.0 ps, total -15.0 ps, 7 failing endpoints
+    slack fast max: worst 115.1 ps, total 0.0 ps, 0 failing endpoints
+    slack fast min: worst -14.6 ps, total -216.3 ps, 48 failing endpoints
+
+The worst setup path (``routed_timing_slow.rpt``) is ``scan_in[33]``
+into ``u_pass_west/out_data[173]_reg/SI``, timed in the functional mode
+through the scan flop: the port drives 44.6 fF (217.7 ps), a wire buffer
+takes 122.3 ps, and the capture register is on a port tap. The next is
+``u_dispatch/re_ready_reg`` into the RE port's data registers (-95.2 ps),
+whose enable fans out to 169 loads through five buffers. Hold misses are
+on ``rpt_ready`` into ``u_report_out``.
+
+Its first repair round was started: the engines' clock lead went from
+477.7 to 443.9 ps with one buffer (insertion 463.5 ps), repair put in
+394 buffers for slew and capacitance, 3 for setup and 14 for hold, and
+read +10.4 ps of setup at SS and +10.0 ps of hold at FF on its estimates,
+with 1,013 nets changed. It was stopped in its global route, once the
+density trial below showed the better route.
+
 Placement density 0.45
 ----------------------
 
