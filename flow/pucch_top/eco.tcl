@@ -15,10 +15,10 @@ set eco_layer_adjustments {M2-M5 0.20 M6-M7 0.10}
 # Detailed route of a round
 # The first round's wires serve only the extraction that the second round
 # repairs on, and the second round routes every signal net again. The first
-# round's detailed route therefore ends after pass 14, as the detailed
-# route stage's does (flow/top_detail_route.tcl), before the router's
-# single-threaded passes on guide tiles; the second ends after pass 52, and
-# the last stage routes the nets of its markers again.
+# round's detailed route therefore ends after the router's iteration 14, as
+# the detailed route stage's does (flow/top_detail_route.tcl); the second
+# ends after iteration 52, and the last stage routes the nets of its
+# markers again.
 set eco_route_end_iteration [expr {$eco_round == 1 ? 14 : 52}]
 if {[info commands stock_detailed_route] eq ""} {
     rename detailed_route stock_detailed_route
