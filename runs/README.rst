@@ -313,7 +313,7 @@ is an estimate. The commit is the one whose files reproduce the run.
      - 86,573
    * - :doc:`top_port_taps`
      - 8c8b282
-     - detailed route ended after pass 14; routed and extracted
+     - detailed route ended after 15 passes; routed and extracted
      - -115.5
      - -10,775.4
      - -14.6
@@ -358,5 +358,5 @@ whose sign-off slack check passes) and hold at the fast corner; the
 stopped top row gives the markers of its last full pass. The routed row of :doc:`top_port_taps` gives hold at the fast corner,
 the overflow of its global route, and the standard cells without fill and
 taps (own count on ``routed.odb``); its markers are those left where the
-route ends after pass 14, since the repair rounds route every signal net
+route ends after 15 passes, since the repair rounds route every signal net
 again. Its density row is the clock stage's log, on placement estimates.

@@ -109,8 +109,8 @@ Repair rounds' detailed route
 Each repair round of the top routes every signal net again. The first
 round's wires serve only the extraction on which the second round
 repairs, so its detailed route ends early (``flow/pucch_top/eco.tcl``,
-after pass 20 in commit b6cd8d1 and pass 14 in commit 8c8b282, below); the
-second's ends after pass 52.
+``-droute_end_iter 20`` in commit b6cd8d1 and 14 in commit 8c8b282,
+below); the second's ends after the router's iteration 52.
 
 Detailed routes stopped
 -----------------------
@@ -138,16 +138,21 @@ took 31.7 and 20.7 minutes on one thread (the router's own cpu and
 elapsed times are equal) and left 95 markers; pass 17, on stubborn tiles,
 took 7.7 minutes on eight and left 61. Passes 1 to 14 took about 63
 minutes. Since each repair round routes every signal net again, commit
-8c8b282 ends the detailed route stage and the first round's route after
-pass 14; the second round's still ends after pass 52.
+8c8b282 ends the detailed route stage and the first round's route with
+``-droute_end_iter 14``; the second round's still has 52. The router
+counts its iterations from 0 and stops after the one named, so 14 gives
+15 passes: in the runs below the 15th was the last. The comments of that
+commit called it pass 14, and the earlier value 52 of :doc:`top_pass_stations`
+gave 53 passes by the same count; commit 5aa0e98 corrects the comments.
 
 Routed with port taps
 ---------------------
 
 The port taps' top from its global route, with the detailed route ended
-after pass 14 (commit 8c8b282, THREADS=8; the same route at THREADS=6
-had given the same markers after each of its first nine passes): 3,611 s,
-170 markers after pass 14 and 106 in the router's final report. On the
+after the router's iteration 14 (commit 8c8b282, THREADS=8; the same
+route at THREADS=6 had given the same markers after each of its first
+nine passes): 3,611 s, 170 markers after its 14th pass and 106 in the
+router's final report after the 15th. On the
 routed database's extraction (``logs/routed.log``)::
 
     slack slow max: worst -115.5 ps, total -10775.4 ps, 294 failing endpoints

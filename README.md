@@ -30,7 +30,7 @@ typical-only views.
 
 | Target | Specification | Measured | Where |
 | --- | --- | --- | --- |
-| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | engine met: +9.5 ps at SS (full sign-off run, SIGNOFF PASS); its saturation ECO met, +4.0 ps (SIGNOFF PASS); top not met: on the current engine's views with port taps, routed with its detailed route ended after pass 14, -115.5 ps at SS before its repair rounds (commit 8c8b282); the final top on the earlier engine's views -207.7 ps at SS and -80.3 ps at FF (full sign-off run); flat -329.2 ps at SS and -85.4 ps at FF on the earlier pair (all on extracted parasitics) | `runs/engine_booth_digits.rst`, `runs/top_port_taps.rst`, `runs/top_final.rst` |
+| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | engine met: +9.5 ps at SS (full sign-off run, SIGNOFF PASS); its saturation ECO met, +4.0 ps (SIGNOFF PASS); top not met: on the current engine's views with port taps, routed with its detailed route ended after 15 passes, -115.5 ps at SS before its repair rounds (commit 8c8b282); the final top on the earlier engine's views -207.7 ps at SS and -80.3 ps at FF (full sign-off run); flat -329.2 ps at SS and -85.4 ps at FF on the earlier pair (all on extracted parasitics) | `runs/engine_booth_digits.rst`, `runs/top_port_taps.rst`, `runs/top_final.rst` |
 | register clock | 614.4 MHz, `clk` divided by two, synchronous | constrained as a generated clock; timed at top placement | `constraints/` |
 | scan shift | 200 MHz | shift-mode SDC at 5 ns at both levels; chains flushed in simulation on the placed netlists, the final engine's and the routed top's | `constraints/`, `make scan-shift`, `runs/engine_extracted_balance.rst`, `runs/top_final_engine.rst` |
 | uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
@@ -43,7 +43,7 @@ typical-only views.
 | top outline | 2:1, long side east-west | 751.68 x 375.84 um, 2.000 | `runs/top_placement.rst` |
 | channels | 12 um at most | 11.52 um | `runs/top_placement.rst` |
 | engine utilization | 54% at the start | 53.6% at floorplan, 60% final | `runs/engine_route.rst`, `runs/engine_booth_digits.rst` |
-| layers | engine M1-M5, top M1-M7, M8-M9 power | engine and its ECO routed on M2-M5 with no router marker; top on the current engine's views routed on M2-M7 with 106 markers left where its detailed route ends after pass 14, before its repair rounds, which route every signal net again (commit 8c8b282); the final top on the earlier engine with no marker | `runs/engine_booth_digits.rst`, `runs/top_port_taps.rst`, `runs/top_final.rst` |
+| layers | engine M1-M5, top M1-M7, M8-M9 power | engine and its ECO routed on M2-M5 with no router marker; top on the current engine's views routed on M2-M7 with 106 markers left where its detailed route ends after 15 passes, before its repair rounds, which route every signal net again (commit 8c8b282); the final top on the earlier engine with no marker | `runs/engine_booth_digits.rst`, `runs/top_port_taps.rst`, `runs/top_final.rst` |
 | clock-pin slew | 60 ps at typical | engine registers 35.9 ps, top registers 51.8 ps final (earlier engine); skew at typical 47.5 ps in the engine, 28.5 ps at the final top | `runs/engine_booth_digits.rst`, `runs/top_final.rst` |
 | static IR drop | 3% per rail (0.6% engine, 2.4% top) | engine 0.27% on VDD and 0.32% on VSS (full sign-off run); final top on the earlier engine VDD 1.71%, VSS 2.04% (full sign-off run); 2.516% a rail in all on the earlier pair (`make ir-split`) | `runs/engine_booth_digits.rst`, `runs/top_final.rst` |
 | engine size | about 26,000 cells (bar 78,000) | 76,543 synthesized (75,643 by the size check, buffers and ties aside), 85,727 final | `runs/engine_booth_digits.rst` |
@@ -61,7 +61,7 @@ b0d6522, whose resize stage caps the SLVT share at 26%
 PASS** (28 checks), and so is the saturation ECO's on it (29 checks). The
 top's figures come from three builds, none through its repair rounds on
 that engine: the top with port taps (commit 8c8b282), whose detailed route
-ends after pass 14 and which is routed and extracted on that engine's
+ends after 15 passes and which is routed and extracted on that engine's
 views (`runs/top_port_taps.rst`); the same at a global placement density
 of 0.45 (commit 1a68293, the current flow), in detailed routing at
 this record; and the final top on the views of the engine before the
