@@ -168,6 +168,15 @@ takes 122.3 ps, and the capture register is on a port tap. The next is
 whose enable fans out to 169 loads through five buffers. Hold misses are
 on ``rpt_ready`` into ``u_report_out``.
 
+On the same extraction, one corner a session, the port registers stood
+14.6 to 39.0 ps ahead of the mean arrival of the clk registers at SS
+(median 21.5 ps for the west station, 18.7 ps for the RE port's) and 3.5
+to 20.9 ps at FF (own measurement, midway between early and late arrival,
+the same as on placement estimates above). That is 1.7 ps inside the
+clocks check's window at SS, against 6.9 ps on placement estimates. A
+trial with a lead of 22 ps (commit 2a202c2) was started from the clock
+stage at this record.
+
 Its first repair round was started: the engines' clock lead went from
 477.7 to 443.9 ps with one buffer (insertion 463.5 ps), repair put in
 394 buffers for slew and capacitance, 3 for setup and 14 for hold, and
