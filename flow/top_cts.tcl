@@ -238,9 +238,8 @@ for {set tap 0} {$tap < $tap_count} {incr tap} {
 # registers 5% of the period (40.7 ps) from the mean. With a lead of 36 ps
 # the port registers stood 23.6 to 41.1 ps ahead of the mean at the slow
 # corner on placement estimates (the tail on two gate clones of the west
-# station). With 28 ps they stood 16.5 to 33.8 ps ahead there, and 14.6 to
-# 39.0 ps once routed and extracted, so the lead is 22 ps.
-set port_lead 22.0
+# station), so the lead is 28 ps.
+set port_lead 28.0
 set port_capture {}
 set port_tight {}
 set candidates {}
