@@ -322,15 +322,15 @@ is an estimate. The commit is the one whose files reproduce the run.
      - 2,966.3
      - 20,465
    * - :doc:`top_port_taps` (density 0.45)
-     - 1a68293
-     - global route; detailed route not finished
-     - -33.1
-     - see record
-     - +9.6
+     - c6ae8a3
+     - detailed route ended after 15 passes; routed and extracted
+     - -169.2
+     - -9,291.5
+     - -10.0
      - 46
-     - not finished
-     - see record
-     - see record
+     - 22 router markers
+     - 2,914.0
+     - 20,247
 
 In the placement rows, hold is before the clock tree and before any hold
 repair, and overflow and DRC are not run. The routed
@@ -359,4 +359,4 @@ stopped top row gives the markers of its last full pass. The routed row of :doc:
 the overflow of its global route, and the standard cells without fill and
 taps (own count on ``routed.odb``); its markers are those left where the
 route ends after 15 passes, since the repair rounds route every signal net
-again. Its density row is the clock stage's log, on placement estimates.
+again. Its density row is the same at a placement density of 0.45.

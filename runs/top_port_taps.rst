@@ -173,9 +173,9 @@ On the same extraction, one corner a session, the port registers stood
 (median 21.5 ps for the west station, 18.7 ps for the RE port's) and 3.5
 to 20.9 ps at FF (own measurement, midway between early and late arrival,
 the same as on placement estimates above). That is 1.7 ps inside the
-clocks check's window at SS, against 6.9 ps on placement estimates. A
-trial with a lead of 22 ps (commit 2a202c2) was started from the clock
-stage at this record.
+clocks check's window at SS, against 6.9 ps on placement estimates. The
+tail is two gate clones of the west station; at a placement density of
+0.45 (below) it does not recur.
 
 Its first repair round was started: the engines' clock lead went from
 477.7 to 443.9 ps with one buffer (insertion 463.5 ps), repair put in
@@ -220,3 +220,42 @@ worktree build from the top's floorplan on (THREADS=6):
 
 The flow takes 0.45. The spread costs setup on placement estimates after
 the clock stage, which the repair rounds take on.
+
+The full pass at density 0.45
+-----------------------------
+
+The top at density 0.45 with port taps (commits 1a68293 and c6ae8a3; the
+flow files of both are the same apart from comments in the detailed route
+scripts, whose change ran the detailed route again), worktree build,
+THREADS=6 to the global route and 8 from the detailed route on. Its
+detailed route gave the same markers after each pass as the first run
+at THREADS=6 (21,666, 4,286, 3,395, 780, 564, 483, 481, 457, 456, 453,
+282, 117, 46, 22 and 22) and ended with 22 in the router's final report,
+in 3,046 s. Iterations 13 and 14 were on guide tiles and took 1.6 and
+1.4 minutes in the first run. On the routed database's extraction
+(``logs/routed.log``)::
+
+    slack slow max: worst -169.2 ps, total -9291.5 ps, 307 failing endpoints
+    slack slow min: worst -0.5 ps, total -0.5 ps, 1 failing endpoints
+    slack fast max: worst 79.0 ps, total 0.0 ps, 0 failing endpoints
+    slack fast min: worst -10.0 ps, total -425.6 ps, 121 failing endpoints
+
+The worst setup path runs from ``u_report_stage_1/up_full_reg`` into
+``u_report_stage_2``, through a NAND3x1 that drives 30.7 fF with a slew
+of 354.9 ps: a long wire that the clock stage's repair, on placement
+estimates, did not buffer. The AXI read data misses by up to 100.9 ps
+from ``s_axi_araddr[6]``. The port registers stood 9.5 to 31.7 ps ahead of
+the mean at SS and 1.5 to 19.1 ps at FF (same measurement as above), 9.0
+ps inside the clocks check's window.
+
+A trial with a lead of 22 ps (commit db0a790, taken out by db36345) ran
+its clock stage on this placement: 1,455 hold buffers against 1,348, the
+port registers 10.2 to 21.2 ps ahead of the mean at SS on placement
+estimates against 13.7 to 24.7 ps with 28 ps. With 9.0 ps of margin
+once routed at 28 ps, it was stopped in its global route.
+
+The first repair round put in 522 hold buffers and estimated -9.6 ps of
+setup at SS (2 endpoints) and +10.1 ps of hold at FF; it was in its
+global route of every net at this record, and the second round, the
+threshold-voltage stage and the top's sign-off run had not run.
+

@@ -30,11 +30,11 @@ typical-only views.
 
 | Target | Specification | Measured | Where |
 | --- | --- | --- | --- |
-| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | engine met: +9.5 ps at SS (full sign-off run, SIGNOFF PASS); its saturation ECO met, +4.0 ps (SIGNOFF PASS); top not met: on the current engine's views with port taps, routed with its detailed route ended after 15 passes, -115.5 ps at SS before its repair rounds (commit 8c8b282); the final top on the earlier engine's views -207.7 ps at SS and -80.3 ps at FF (full sign-off run); flat -329.2 ps at SS and -85.4 ps at FF on the earlier pair (all on extracted parasitics) | `runs/engine_booth_digits.rst`, `runs/top_port_taps.rst`, `runs/top_final.rst` |
+| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | engine met: +9.5 ps at SS (full sign-off run, SIGNOFF PASS); its saturation ECO met, +4.0 ps (SIGNOFF PASS); top not met: on the current engine's views with port taps at a placement density of 0.45, routed with its detailed route ended after 15 passes, -169.2 ps at SS before its repair rounds (commit c6ae8a3; -115.5 ps at a density of 0.6, commit 8c8b282); the final top on the earlier engine's views -207.7 ps at SS and -80.3 ps at FF (full sign-off run); flat -329.2 ps at SS and -85.4 ps at FF on the earlier pair (all on extracted parasitics) | `runs/engine_booth_digits.rst`, `runs/top_port_taps.rst`, `runs/top_final.rst` |
 | register clock | 614.4 MHz, `clk` divided by two, synchronous | constrained as a generated clock; timed at top placement | `constraints/` |
 | scan shift | 200 MHz | shift-mode SDC at 5 ns at both levels; chains flushed in simulation on the placed netlists, the final engine's and the routed top's | `constraints/`, `make scan-shift`, `runs/engine_extracted_balance.rst`, `runs/top_final_engine.rst` |
 | uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
-| hold at SS and FF | met | engine +16.1 ps at SS and +7.7 ps at FF (stage log; the full sign-off run's hold items pass, worst +7.7 ps); its ECO +7.9 ps at FF (sign-off run); top on the current engine's views with port taps -4.0 ps at SS and -14.6 ps at FF, routed before its repair rounds (commit 8c8b282); final top on the earlier engine +30.3 ps at SS and +9.5 ps at FF (stage log; the sign-off run's hold items pass); flat +9.6 ps at SS and -1.8 ps at FF on the earlier pair | `runs/engine_booth_digits.rst`, `runs/top_port_taps.rst`, `runs/top_final.rst` |
+| hold at SS and FF | met | engine +16.1 ps at SS and +7.7 ps at FF (stage log; the full sign-off run's hold items pass, worst +7.7 ps); its ECO +7.9 ps at FF (sign-off run); top on the current engine's views with port taps at density 0.45 -0.5 ps at SS and -10.0 ps at FF, routed before its repair rounds (commit c6ae8a3); final top on the earlier engine +30.3 ps at SS and +9.5 ps at FF (stage log; the sign-off run's hold items pass); flat +9.6 ps at SS and -1.8 ps at FF on the earlier pair | `runs/engine_booth_digits.rst`, `runs/top_port_taps.rst`, `runs/top_final.rst` |
 | detections per slot | 3,072 at least | 3,201 | bench `workload` |
 | PRB interval | 1,600 cycles at most | 1,537 | bench `workload` |
 | report latency | 2,560 cycles at most | 1,985 | bench `workload` |
@@ -43,7 +43,7 @@ typical-only views.
 | top outline | 2:1, long side east-west | 751.68 x 375.84 um, 2.000 | `runs/top_placement.rst` |
 | channels | 12 um at most | 11.52 um | `runs/top_placement.rst` |
 | engine utilization | 54% at the start | 53.6% at floorplan, 60% final | `runs/engine_route.rst`, `runs/engine_booth_digits.rst` |
-| layers | engine M1-M5, top M1-M7, M8-M9 power | engine and its ECO routed on M2-M5 with no router marker; top on the current engine's views routed on M2-M7 with 106 markers left where its detailed route ends after 15 passes, before its repair rounds, which route every signal net again (commit 8c8b282); the final top on the earlier engine with no marker | `runs/engine_booth_digits.rst`, `runs/top_port_taps.rst`, `runs/top_final.rst` |
+| layers | engine M1-M5, top M1-M7, M8-M9 power | engine and its ECO routed on M2-M5 with no router marker; top on the current engine's views routed on M2-M7 with 22 markers left where its detailed route ends after 15 passes (106 at a density of 0.6), before its repair rounds, which route every signal net again (commit c6ae8a3); the final top on the earlier engine with no marker | `runs/engine_booth_digits.rst`, `runs/top_port_taps.rst`, `runs/top_final.rst` |
 | clock-pin slew | 60 ps at typical | engine registers 35.9 ps, top registers 51.8 ps final (earlier engine); skew at typical 47.5 ps in the engine, 28.5 ps at the final top | `runs/engine_booth_digits.rst`, `runs/top_final.rst` |
 | static IR drop | 3% per rail (0.6% engine, 2.4% top) | engine 0.27% on VDD and 0.32% on VSS (full sign-off run); final top on the earlier engine VDD 1.71%, VSS 2.04% (full sign-off run); 2.516% a rail in all on the earlier pair (`make ir-split`) | `runs/engine_booth_digits.rst`, `runs/top_final.rst` |
 | engine size | about 26,000 cells (bar 78,000) | 76,543 synthesized (75,643 by the size check, buffers and ties aside), 85,727 final | `runs/engine_booth_digits.rst` |
@@ -60,11 +60,11 @@ b0d6522, whose resize stage caps the SLVT share at 26%
 (`runs/engine_booth_digits.rst`). Its full `signoff run` is **SIGNOFF
 PASS** (28 checks), and so is the saturation ECO's on it (29 checks). The
 top's figures come from three builds, none through its repair rounds on
-that engine: the top with port taps (commit 8c8b282), whose detailed route
-ends after 15 passes and which is routed and extracted on that engine's
-views (`runs/top_port_taps.rst`); the same at a global placement density
-of 0.45 (commit 1a68293, the current flow), in detailed routing at
-this record; and the final top on the views of the engine before the
+that engine, both in `runs/top_port_taps.rst`: the top with port taps
+at a global placement density of 0.45 (commit c6ae8a3, the current
+flow), routed and extracted and in its first repair round at this
+record; the same at a density of 0.6 (commit 8c8b282), routed and
+extracted; and the final top on the views of the engine before the
 current one (frozen RTL of commit fdbfc44, flow of commit 5a3aa94,
 `runs/top_final.rst`). What is closed:
 
@@ -96,24 +96,26 @@ current one (frozen RTL of commit fdbfc44, flow of commit 5a3aa94,
 
 What is open, each with its figure in `signoff/pending`:
 
-* the top on the current engine: routed with port taps (commit 8c8b282)
-  and extracted, not through its repair rounds. Each round routes every
-  signal net again; a first round was started and stopped for the density
-  change below. No top sign-off, flat timing, IR split, pass-bus count or
-  scan shift exists on the current pair;
+* the top on the current engine: routed with port taps at density 0.45
+  (commit c6ae8a3) and extracted, in its first repair round at this
+  record. Each round routes every signal net again. No top sign-off, flat
+  timing, IR split, pass-bus count or scan shift exists on the current
+  pair;
 * the top's detailed routing: its router spends passes of 20 to 32
   minutes on one thread on guide tiles where the spine's cells stand
   densest (the west end, among the input and hold buffers of the passing
   bus and the RE port, and x = 300 to 320 um). Port taps, which clock the
   registers of the west inputs 28 ps early, cut the hold buffers from
   1,676 to 1,273; a placement density of 0.45 in place of 0.6 cut the
-  global route's overflow from 112 to 46 edges and the markers after the
-  fifth pass from 1,288 to 564 (`runs/top_port_taps.rst`). The full
-  pass with that density was in its detailed route at this record;
-* the top's timing: routed with port taps, -115.5 ps at SS (294
-  endpoints; the worst `scan_in[33]` into a west-station register's SI pin,
-  which the functional mode times through the cell) and -14.6 ps of hold
-  at FF before its repair rounds; the final top on the earlier views
+  global route's overflow from 112 to 46 edges, and the detailed route
+  ended with 22 markers after 15 passes in 51 minutes, against 106 in 60
+  (`runs/top_port_taps.rst`);
+* the top's timing: routed at density 0.45, -169.2 ps at SS (307
+  endpoints; the worst an unbuffered report-stage wire) and -10.0 ps of
+  hold at FF before its repair rounds, whose first estimated -9.6 ps and
+  +10.1 ps after repair; at density 0.6, -115.5 ps (the worst `scan_in[33]`
+  into a west-station register's SI pin, which the functional mode times
+  through the cell); the final top on the earlier views
   misses setup by 207.7 ps at SS, and flat timing of that pair fails
   (-329.2 ps setup at SS, -1.8 ps hold at FF);
 * the ECO top, whose lvs short with the earlier ECO engine's layout the
