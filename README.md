@@ -59,12 +59,12 @@ engine figures come from the engine built from the RTL of commit 25b1cc7
 b0d6522, whose resize stage caps the SLVT share at 26%
 (`runs/engine_booth_digits.rst`). Its full `signoff run` is **SIGNOFF
 PASS** (28 checks), and so is the saturation ECO's on it (29 checks). The
-top's figures come from three builds, none through its repair rounds on
-that engine, both in `runs/top_port_taps.rst`: the top with port taps
-at a global placement density of 0.45 (commit c6ae8a3, the current
-flow), routed and extracted and in its first repair round at this
-record; the same at a density of 0.6 (commit 8c8b282), routed and
-extracted; and the final top on the views of the engine before the
+top's figures come from three builds. Two are on that engine's views and
+not yet through their repair rounds (`runs/top_port_taps.rst`): the top
+with port taps at a global placement density of 0.45 (commit c6ae8a3,
+the current flow), routed and extracted and in its first repair round at
+this record, and the same at a density of 0.6 (commit 8c8b282), routed
+and extracted. The third is the final top on the views of the engine before the
 current one (frozen RTL of commit fdbfc44, flow of commit 5a3aa94,
 `runs/top_final.rst`). What is closed:
 
@@ -101,10 +101,10 @@ What is open, each with its figure in `signoff/pending`:
   record. Each round routes every signal net again. No top sign-off, flat
   timing, IR split, pass-bus count or scan shift exists on the current
   pair;
-* the top's detailed routing: its router spends passes of 20 to 32
-  minutes on one thread on guide tiles where the spine's cells stand
-  densest (the west end, among the input and hold buffers of the passing
-  bus and the RE port, and x = 300 to 320 um). Port taps, which clock the
+* the top's detailed routing: at a placement density of 0.6 its router
+  spent passes of 20 to 32 minutes on one thread on guide tiles where the
+  spine's cells stood densest (the west end, among the input and hold
+  buffers of the passing bus and the RE port, and x = 300 to 320 um). Port taps, which clock the
   registers of the west inputs 28 ps early, cut the hold buffers from
   1,676 to 1,273; a placement density of 0.45 in place of 0.6 cut the
   global route's overflow from 112 to 46 edges, and the detailed route
