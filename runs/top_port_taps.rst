@@ -255,7 +255,7 @@ estimates against 13.7 to 24.7 ps with 28 ps. With 9.0 ps of margin
 once routed at 28 ps, it was stopped in its global route.
 
 The first repair round put in 522 hold buffers and estimated -9.6 ps of
-setup at SS (2 endpoints) and +10.1 ps of hold at FF; it was in its
-global route of every net at this record, and the second round, the
+setup at SS (2 endpoints) and +10.1 ps of hold at FF; its global route
+of every net took 1,778 s, and it was in its detailed route at this record, and the second round, the
 threshold-voltage stage and the top's sign-off run had not run.
 
