@@ -331,6 +331,16 @@ is an estimate. The commit is the one whose files reproduce the run.
      - 22 router markers
      - 2,914.0
      - 20,247
+   * - :doc:`top_rounds`
+     - 8b2505b
+     - final; full sign-off run
+     - -38.5
+     - -163.2
+     - +4.6
+     - 0
+     - 0 router markers; drc passes
+     - 3,100.1
+     - 21,339
 
 In the placement rows, hold is before the clock tree and before any hold
 repair, and overflow and DRC are not run. The routed
@@ -360,3 +370,7 @@ the overflow of its global route, and the standard cells without fill and
 taps (own count on ``routed.odb``); its markers are those left where the
 route ends after 15 passes, since the repair rounds route every signal net
 again. Its density row is the same at a placement density of 0.45.
+
+The row of :doc:`top_rounds` is its full sign-off run (setup and output
+setup at SS, hold at FF), with the overflow of its second round's global
+route and the standard cells without fill and taps.

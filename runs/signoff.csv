@@ -32,15 +32,30 @@ pucch_engine_eco,wire_length_um,514456
 pucch_top,bench_detections_per_slot,3201
 pucch_top,bench_prb_interval_cycles,1537
 pucch_top,bench_report_latency_cycles,1985
-pucch_top,cell_area_um2,3705.23
+pucch_top,cell_area_um2,3100.07
 pucch_top,core_area_um2,282511
 pucch_top,die_area_um2,282511
 pucch_top,excepted_endpoints,0
 pucch_top,exceptions,1
-pucch_top,hold_slack_ns,0.009475
+pucch_top,hold_slack_ns,0.004599
 pucch_top,period_ns,0.8138
-pucch_top,power_mw,566.911
-pucch_top,setup_slack_ns,-0.207697
+pucch_top,power_mw,552.516
+pucch_top,setup_slack_ns,-0.038476
 pucch_top,synth_cells,12087
-pucch_top,timed_endpoints,23198
-pucch_top,wire_length_um,809921
+pucch_top,timed_endpoints,23153
+pucch_top,wire_length_um,789925
+pucch_top_eco,bench_detections_per_slot,3201
+pucch_top_eco,bench_prb_interval_cycles,1537
+pucch_top_eco,bench_report_latency_cycles,1985
+pucch_top_eco,cell_area_um2,3100.07
+pucch_top_eco,core_area_um2,282511
+pucch_top_eco,die_area_um2,282511
+pucch_top_eco,excepted_endpoints,0
+pucch_top_eco,exceptions,1
+pucch_top_eco,hold_slack_ns,0.004706
+pucch_top_eco,period_ns,0.8138
+pucch_top_eco,power_mw,552.772
+pucch_top_eco,setup_slack_ns,-0.038387
+pucch_top_eco,synth_cells,12087
+pucch_top_eco,timed_endpoints,23153
+pucch_top_eco,wire_length_um,789925

@@ -258,4 +258,4 @@ The first repair round put in 522 hold buffers and estimated -9.6 ps of
 setup at SS (2 endpoints) and +10.1 ps of hold at FF; its global route
 of every net took 1,778 s, and it was in its detailed route at this record, and the second round, the
 threshold-voltage stage and the top's sign-off run had not run.
-
+Those followed in :doc:`top_rounds`.

@@ -14,9 +14,9 @@ The placed top, 751.68 x 375.84 um: eight engines in two rows, the top's
 cells in the spine between them, pins on the west, east and south edges
 (run `runs/top_placement.rst`). The final engine, 172.8 um square, is in
 `runs/pictures/pucch_engine_routed.png` (run
-`runs/engine_booth_digits.rst`, commit b0d6522) and the final top on the
-earlier engine's views in `runs/pictures/pucch_top_routed.png` (run
-`runs/top_final.rst`, commit 5a3aa94).
+`runs/engine_booth_digits.rst`, commit b0d6522) and the final top on its
+views in `runs/pictures/pucch_top_routed.png` (run `runs/top_rounds.rst`,
+flow of commit 8b2505b).
 
 ## Targets and results
 
@@ -30,26 +30,26 @@ typical-only views.
 
 | Target | Specification | Measured | Where |
 | --- | --- | --- | --- |
-| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | engine met: +9.5 ps at SS (full sign-off run, SIGNOFF PASS); its saturation ECO met, +4.0 ps (SIGNOFF PASS); top not met: on the current engine's views with port taps at a placement density of 0.45, routed with its detailed route ended after 15 passes, -169.2 ps at SS before its repair rounds (commit c6ae8a3; -115.5 ps at a density of 0.6, commit 8c8b282); the final top on the earlier engine's views -207.7 ps at SS and -80.3 ps at FF (full sign-off run); flat -329.2 ps at SS and -85.4 ps at FF on the earlier pair (all on extracted parasitics) | `runs/engine_booth_digits.rst`, `runs/top_port_taps.rst`, `runs/top_final.rst` |
+| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | engine met: +9.5 ps at SS (full sign-off run, SIGNOFF PASS); its saturation ECO met, +4.0 ps (SIGNOFF PASS); top not met: the final top on the current engine's views -34.7 ps at SS on 5 port and register endpoints and -38.5 ps on the output `scan_out[19]`, met at TT (+62.2 ps) and FF (+117.5 ps) (full sign-off run); flat -194.6 ps at SS, `scan_in[1]` into an engine's first scan flop in the functional mode (all on extracted parasitics) | `runs/engine_booth_digits.rst`, `runs/top_rounds.rst` |
 | register clock | 614.4 MHz, `clk` divided by two, synchronous | constrained as a generated clock; timed at top placement | `constraints/` |
-| scan shift | 200 MHz | shift-mode SDC at 5 ns at both levels; chains flushed in simulation on the placed netlists, the final engine's and the routed top's | `constraints/`, `make scan-shift`, `runs/engine_extracted_balance.rst`, `runs/top_final_engine.rst` |
+| scan shift | 200 MHz | shift-mode SDC at 5 ns at both levels, its setup met at SS and FF in sign-off and flat; chains flushed in simulation on the final engine's and the final top's netlists (`make scan-shift-final`) | `constraints/`, `make scan-shift`, `runs/engine_booth_digits.rst`, `runs/top_rounds.rst` |
 | uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
-| hold at SS and FF | met | engine +16.1 ps at SS and +7.7 ps at FF (stage log; the full sign-off run's hold items pass, worst +7.7 ps); its ECO +7.9 ps at FF (sign-off run); top on the current engine's views with port taps at density 0.45 -0.5 ps at SS and -10.0 ps at FF, routed before its repair rounds (commit c6ae8a3); final top on the earlier engine +30.3 ps at SS and +9.5 ps at FF (stage log; the sign-off run's hold items pass); flat +9.6 ps at SS and -1.8 ps at FF on the earlier pair | `runs/engine_booth_digits.rst`, `runs/top_port_taps.rst`, `runs/top_final.rst` |
+| hold at SS and FF | met | engine +16.1 ps at SS and +7.7 ps at FF (stage log; the full sign-off run's hold items pass, worst +7.7 ps); its ECO +7.9 ps at FF (sign-off run); final top +10.0 ps at SS and +4.6 ps at FF (full sign-off run); flat +1.4 ps at SS and -6.7 ps at FF (engine report outputs into the report stage) | `runs/engine_booth_digits.rst`, `runs/top_rounds.rst` |
 | detections per slot | 3,072 at least | 3,201 | bench `workload` |
 | PRB interval | 1,600 cycles at most | 1,537 | bench `workload` |
 | report latency | 2,560 cycles at most | 1,985 | bench `workload` |
-| passing bus | exactly three cycles | checked in every cycle of every bench run; three registers on every bit of the placed top (`make pass-bus-check`) | bench, `scripts/pass_bus_check.py` |
-| SLVT share | 28% of cells at most | engine 26.0% placed (20,548 of 79,032, capped at 26% in the resize stage), 25.8% final (22,129 of 85,727); its ECO 25.70% (stage log); final top 15.8% (3,399 of 21,498) | `runs/engine_booth_digits.rst`, `runs/top_final.rst`, `scripts/vt_mix.py` |
+| passing bus | exactly three cycles | checked in every cycle of every bench run; three registers on every bit of the final top (`make pass-bus-final`) | bench, `scripts/pass_bus_check.py`, `runs/top_rounds.rst` |
+| SLVT share | 28% of cells at most | engine 26.0% placed (20,548 of 79,032, capped at 26% in the resize stage), 25.8% final (22,129 of 85,727); its ECO 25.70% (stage log); final top 8.5% (1,816 of 21,339) | `runs/engine_booth_digits.rst`, `runs/top_rounds.rst`, `scripts/vt_mix.py` |
 | top outline | 2:1, long side east-west | 751.68 x 375.84 um, 2.000 | `runs/top_placement.rst` |
 | channels | 12 um at most | 11.52 um | `runs/top_placement.rst` |
 | engine utilization | 54% at the start | 53.6% at floorplan, 60% final | `runs/engine_route.rst`, `runs/engine_booth_digits.rst` |
-| layers | engine M1-M5, top M1-M7, M8-M9 power | engine and its ECO routed on M2-M5 with no router marker; top on the current engine's views routed on M2-M7 with 22 markers left where its detailed route ends after 15 passes (106 at a density of 0.6), before its repair rounds, which route every signal net again (commit c6ae8a3); the final top on the earlier engine with no marker | `runs/engine_booth_digits.rst`, `runs/top_port_taps.rst`, `runs/top_final.rst` |
-| clock-pin slew | 60 ps at typical | engine registers 35.9 ps, top registers 51.8 ps final (earlier engine); skew at typical 47.5 ps in the engine, 28.5 ps at the final top | `runs/engine_booth_digits.rst`, `runs/top_final.rst` |
-| static IR drop | 3% per rail (0.6% engine, 2.4% top) | engine 0.27% on VDD and 0.32% on VSS (full sign-off run); final top on the earlier engine VDD 1.71%, VSS 2.04% (full sign-off run); 2.516% a rail in all on the earlier pair (`make ir-split`) | `runs/engine_booth_digits.rst`, `runs/top_final.rst` |
+| layers | engine M1-M5, top M1-M7, M8-M9 power | engine and its ECO routed on M2-M5 with no router marker; final top routed on M2-M7 with no router marker, and the routing check passes (no open, no short, nothing above M7) | `runs/engine_booth_digits.rst`, `runs/top_rounds.rst` |
+| clock-pin slew | 60 ps at typical | engine registers 35.9 ps, final top registers 38.2 ps (sign-off clocks check); skew at typical 47.5 ps in the engine, 37.0 ps at the final top (`clock_report.txt`) | `runs/engine_booth_digits.rst`, `runs/top_rounds.rst` |
+| static IR drop | 3% per rail (0.6% engine, 2.4% top) | engine 0.27% on VDD and 0.32% on VSS (full sign-off run); final top VDD 1.69%, VSS 2.02% (full sign-off run); 2.336% a rail in all (`make ir-split`) | `runs/engine_booth_digits.rst`, `runs/top_rounds.rst` |
 | engine size | about 26,000 cells (bar 78,000) | 76,543 synthesized (75,643 by the size check, buffers and ties aside), 85,727 final | `runs/engine_booth_digits.rst` |
-| top size | about 14,000 cells (bar 42,000) | 12,087 synthesized, 21,506 final | `runs/top_placement.rst`, `runs/top_final.rst` |
+| top size | about 14,000 cells (bar 42,000) | 12,087 synthesized, 21,339 final | `runs/top_placement.rst`, `runs/top_rounds.rst` |
 | saturation ECO | at most 3% of engine cells | on the current engine the round adds 840 cells of 85,733 (0.98%), resizes 2 and swaps 5, and its threshold-voltage stage swaps 21 more; setup and hold met, no router marker, SIGNOFF PASS; on the earlier engine 381 of 88,430 (0.43%) | `runs/engine_booth_digits.rst`, `runs/eco_saturation.rst` |
-| sign-off | SIGNOFF PASS at both levels and flat | engine SIGNOFF PASS (28 checks) and its ECO SIGNOFF PASS (29 checks), commit b0d6522's engine; the top is not signed off: the top on the current engine is routed but has not been through its repair rounds, and the final top on the earlier engine is open on slack, electrical and levels; flat timing fails on the earlier pair | `runs/engine_booth_digits.rst`, `signoff/pending` |
+| sign-off | SIGNOFF PASS at both levels and flat | engine SIGNOFF PASS (28 checks) and its ECO SIGNOFF PASS (29 checks), commit b0d6522's engine; the final top is not signed off: 26 checks pass, drc and lvs among them, and slack and electrical are open; the ECO top misses as the final top does; flat timing fails | `runs/engine_booth_digits.rst`, `runs/top_rounds.rst`, `signoff/pending` |
 
 ## Status
 
@@ -59,14 +59,10 @@ engine figures come from the engine built from the RTL of commit 25b1cc7
 b0d6522, whose resize stage caps the SLVT share at 26%
 (`runs/engine_booth_digits.rst`). Its full `signoff run` is **SIGNOFF
 PASS** (28 checks), and so is the saturation ECO's on it (29 checks). The
-top's figures come from three builds. Two are on that engine's views and
-not yet through their repair rounds (`runs/top_port_taps.rst`): the top
-with port taps at a global placement density of 0.45 (commit c6ae8a3,
-the current flow), routed and extracted and in its first repair round at
-this record, and the same at a density of 0.6 (commit 8c8b282), routed
-and extracted. The third is the final top on the views of the engine before the
-current one (frozen RTL of commit fdbfc44, flow of commit 5a3aa94,
-`runs/top_final.rst`). What is closed:
+top's figures come from the final top on that engine's views, with port
+taps at a global placement density of 0.45, through both repair rounds
+and the threshold-voltage stage (flow of commit 8b2505b,
+`runs/top_rounds.rst`). What is closed:
 
 * specification, interface, integration notes and review table (`doc/`);
 * the bit-accurate reference model and its generated cases;
@@ -87,40 +83,36 @@ current one (frozen RTL of commit fdbfc44, flow of commit 5a3aa94,
 * the saturation ECO on that engine: 840 cells (0.98%), setup +4.0 ps,
   hold +7.9 ps, no marker; **SIGNOFF PASS**, frozen placement and equiv
   against the patched RTL's synthesis included;
-* scan shift simulation on the engine's and the ECO engine's final
-  netlists (four chains each);
+* the final top: routed with no router marker; its full `signoff run`
+  passes 26 checks, among them drc, lvs, routing, clocks (port registers
+  26.1 ps from the mean, window 40.7 ps), ir, equiv, gatesim, bench,
+  coverage and mutants; hold is met at every corner;
+* the ECO top on the ECO engine's views and layout: lvs, frozen, equiv and
+  levels pass (sign-off run without drc, coverage and mutants);
 * the project's own checks, each seen to fail once on a broken input:
-  scan shift simulation, four-state reset check in Icarus, passing-bus
-  register count, IR split and flat timing (flat timing fails on the
-  design, see below).
+  scan shift simulation (passes on the final engine, the ECO engine and
+  the final top), four-state reset check in Icarus, passing-bus register
+  count (passes on the final top), IR split (passes, 2.336% of the supply)
+  and flat timing (fails on the design, see below).
 
 What is open, each with its figure in `signoff/pending`:
 
-* the top on the current engine: routed with port taps at density 0.45
-  (commit c6ae8a3) and extracted, in its first repair round at this
-  record. Each round routes every signal net again. No top sign-off, flat
-  timing, IR split, pass-bus count or scan shift exists on the current
-  pair;
-* the top's detailed routing: at a placement density of 0.6 its router
-  spent passes of 20 to 32 minutes on one thread on guide tiles where the
-  spine's cells stood densest (the west end, among the input and hold
-  buffers of the passing bus and the RE port, and x = 300 to 320 um). Port taps, which clock the
-  registers of the west inputs 28 ps early, cut the hold buffers from
-  1,676 to 1,273; a placement density of 0.45 in place of 0.6 cut the
-  global route's overflow from 112 to 46 edges, and the detailed route
-  ended with 22 markers after 15 passes in 51 minutes, against 106 in 60
-  (`runs/top_port_taps.rst`);
-* the top's timing: routed at density 0.45, -169.2 ps at SS (307
-  endpoints; the worst an unbuffered report-stage wire) and -10.0 ps of
-  hold at FF before its repair rounds, whose first estimated -9.6 ps and
-  +10.1 ps after repair; at density 0.6, -115.5 ps (the worst `scan_in[33]`
-  into a west-station register's SI pin, which the functional mode times
-  through the cell); the final top on the earlier views
-  misses setup by 207.7 ps at SS, and flat timing of that pair fails
-  (-329.2 ps setup at SS, -1.8 ps hold at FF);
-* the ECO top, whose lvs short with the earlier ECO engine's layout the
-  engine abstract's obstructions now rule out (commit 4e39ff7); not yet
-  rebuilt;
+* the final top's setup at SS: five endpoints miss by up to 34.7 ps and
+  the output `scan_out[19]` by 38.5 ps, all on paths from or to ports
+  (`re_valid`, `rpt_ready`, two `scan_in` wires into the engines, and an
+  output buffer far from its pin) but one report-stage register path;
+  setup is met at TT and FF;
+* the final top's slew: 49 pins over 0.32 ns at SS (18 at TT, 17 at FF),
+  worst 0.606 ns, on long port and passing-bus wires. The second repair
+  round saw these nets on placement estimates, and its route of every
+  signal net took them elsewhere. Repairs on the final database that
+  reroute only the changed nets were tried and failed in the router
+  (`runs/top_rounds.rst`);
+* flat timing: -194.6 ps setup at SS in the functional mode, `scan_in[1]`
+  into an engine's first scan flop over an unbuffered wire (887.6 ps of
+  slew at the engine pin), and -6.7 ps of hold at FF on engine report
+  outputs into the report stage;
+* the ECO top misses slack and slew as the final top does;
 * the engine is about three times the planned size, so its outline is
   172.8 um square rather than 140 um, and the top 751.68 x 375.84 um
   rather than 620 x 310 um.
