@@ -138,8 +138,12 @@ equiv, gatesim, bench, coverage and mutants::
     SIGNOFF FAIL pucch_top (not signed off): 26 passed; failed: levels; open: slack, electrical
 
 The levels check now passes on its own, so its pending row was removed,
-with those of the ECO top's lvs and levels, which pass too. Figures from
-the run's report:
+with those of the ECO top's lvs and levels, which pass too. The same run
+again with the updated pending rows (``-j 10``) gave the same figures::
+
+    SIGNOFF OPEN pucch_top (not signed off): 27 passed; open: slack, electrical
+
+Figures from the run's report:
 
 .. list-table::
    :header-rows: 1
@@ -166,8 +170,8 @@ the run's report:
      - 0
 
 The ECO top (``make eco-top``, 124 s) was judged without drc, coverage
-and mutants: lvs, frozen, equiv and levels pass, and slack and electrical
-miss as on the final top (setup -34.8 ps and output setup -38.4 ps at SS,
+and mutants (SIGNOFF PARTIAL, 25 passed): lvs, frozen, equiv and levels
+pass, and slack and electrical miss as on the final top (setup -34.8 ps and output setup -38.4 ps at SS,
 the same 49 slew pins). A first run with mutants beside the final top's
 sign-off run had two proof processes at 23 and 8 GB and was stopped before
 the machine ran out of memory.

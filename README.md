@@ -49,7 +49,7 @@ typical-only views.
 | engine size | about 26,000 cells (bar 78,000) | 76,543 synthesized (75,643 by the size check, buffers and ties aside), 85,727 final | `runs/engine_booth_digits.rst` |
 | top size | about 14,000 cells (bar 42,000) | 12,087 synthesized, 21,339 final | `runs/top_placement.rst`, `runs/top_rounds.rst` |
 | saturation ECO | at most 3% of engine cells | on the current engine the round adds 840 cells of 85,733 (0.98%), resizes 2 and swaps 5, and its threshold-voltage stage swaps 21 more; setup and hold met, no router marker, SIGNOFF PASS; on the earlier engine 381 of 88,430 (0.43%) | `runs/engine_booth_digits.rst`, `runs/eco_saturation.rst` |
-| sign-off | SIGNOFF PASS at both levels and flat | engine SIGNOFF PASS (28 checks) and its ECO SIGNOFF PASS (29 checks), commit b0d6522's engine; the final top is not signed off: 26 checks pass, drc and lvs among them, and slack and electrical are open; the ECO top misses as the final top does; flat timing fails | `runs/engine_booth_digits.rst`, `runs/top_rounds.rst`, `signoff/pending` |
+| sign-off | SIGNOFF PASS at both levels and flat | engine SIGNOFF PASS (28 checks) and its ECO SIGNOFF PASS (29 checks), commit b0d6522's engine; the final top is not signed off: SIGNOFF OPEN, 27 checks pass, drc and lvs among them, and slack and electrical are open; the ECO top misses as the final top does; flat timing fails | `runs/engine_booth_digits.rst`, `runs/top_rounds.rst`, `signoff/pending` |
 
 ## Status
 
@@ -83,8 +83,8 @@ and the threshold-voltage stage (flow of commit 8b2505b,
 * the saturation ECO on that engine: 840 cells (0.98%), setup +4.0 ps,
   hold +7.9 ps, no marker; **SIGNOFF PASS**, frozen placement and equiv
   against the patched RTL's synthesis included;
-* the final top: routed with no router marker; its full `signoff run`
-  passes 26 checks, among them drc, lvs, routing, clocks (port registers
+* the final top: routed with no router marker; its full `signoff run` is
+  SIGNOFF OPEN and passes 27 checks, among them drc, lvs, routing, clocks (port registers
   26.1 ps from the mean, window 40.7 ps), ir, equiv, gatesim, bench,
   coverage and mutants; hold is met at every corner;
 * the ECO top on the ECO engine's views and layout: lvs, frozen, equiv and
