@@ -23,7 +23,8 @@ TOOLS := $(shell $(YOSYS) -V; openroad -version)
 .DELETE_ON_ERROR:
 .PHONY: all engine top synth-top ci-engine early-engine early-top check-floorplan check-top-floorplan \
     pictures ci ci-model ci-signoff-engine ci-signoff-top ci-vt-mix flat-timing power-sources signoff signoff-engine signoff-top \
-    scan-shift-final pass-bus-final FORCE
+    scan-shift-final pass-bus-final signoff-engine-eco signoff-top-eco scan-shift-eco \
+    flat-timing-eco reset-check-eco pass-bus-eco ir-split-eco FORCE
 
 all: engine top
 
@@ -184,13 +185,14 @@ scan_netlists := $(foreach level,pucch_engine pucch_top,build/$(level)/$(SCAN_NE
 build/pucch_engine/8_dpl.v: build/pucch_engine/place_timing.rpt ;
 build/pucch_top/8_dpl.v: build/pucch_top/place_timing.rpt ;
 
+# $(call scan_shift,STAGE,ENGINE_LIB): both levels' netlists of a stage, the
+# engine a black box in the top read from ENGINE_LIB
+scan_shift = status=0; python3 scripts/scan_shift.py build/pucch_engine/$1.v || status=1; \
+    python3 scripts/scan_shift.py build/pucch_top/$1.v --black-box-lib $2 || status=1; exit $$status
+
 .PHONY: scan-shift
 scan-shift: $(scan_netlists) build/pucch_engine/pucch_engine_typical.lib
-	@status=0; \
-	    python3 scripts/scan_shift.py build/pucch_engine/$(SCAN_NETLIST_STAGE).v || status=1; \
-	    python3 scripts/scan_shift.py build/pucch_top/$(SCAN_NETLIST_STAGE).v \
-	        --black-box-lib build/pucch_engine/pucch_engine_typical.lib || status=1; \
-	    exit $$status
+	@$(call scan_shift,$(SCAN_NETLIST_STAGE),build/pucch_engine/pucch_engine_typical.lib)
 
 # The whole CI run. Its parts are independent, so make -j runs them side by
 # side. signoff exits non-zero on FAIL and ERROR only.
@@ -224,17 +226,10 @@ ci-vt-mix: build/pucch_engine/place_timing.rpt
 # targets that the sign-off command does not measure
 .PHONY: reset-check pass-bus-check ir-split
 
-reset-check:
-	python3 scripts/reset_check.py
-
 PASS_BUS_NETLIST ?= build/pucch_top/synth.v
 
 pass-bus-check: $(PASS_BUS_NETLIST)
 	python3 scripts/pass_bus_check.py $(PASS_BUS_NETLIST)
-
-# reads report.json of each level's signoff run in build/signoff/LEVEL
-ir-split:
-	python3 scripts/ir_split.py
 
 # sign-off feed points, from the top's grid: the via stacks over each engine
 # and the bump array
@@ -242,28 +237,105 @@ power-sources: build/pucch_top/3_pdn.odb scripts/power_sources.py
 	python3 scripts/power_sources.py build/pucch_top/pucch_engine.feeds signoff/pucch_engine_power.toml
 	python3 scripts/power_sources.py build/pucch_top/pucch_top.bumps signoff/pucch_top_power.toml
 
-# Full sign-off: both levels to GDS, the command at each level (the engine
-# first, since the top's levels check reads its run), then the project's own
-# checks on the routed netlists. Each step runs even if one before it fails,
-# and the target fails if any did.
-signoff_steps := signoff-engine signoff-top scan-shift-final flat-timing reset-check pass-bus-final ir-split
+# flat timing of the top with each engine from its own netlist and SPEF
+FLAT_TOP_NETLIST ?= build/pucch_top/final.v
+FLAT_ENGINE_NETLIST ?= build/pucch_engine/final.v
+FLAT_TOP_SPEF ?= build/pucch_top/final.spef
+FLAT_ENGINE_SPEF ?= build/pucch_engine/final.spef
+FLAT_JOBS ?= 1
+flat_spef = $(if $(FLAT_NO_PARASITICS),--no-parasitics,--top-spef $(FLAT_TOP_SPEF) --engine-spef $(FLAT_ENGINE_SPEF))
+flat_clocks = $(if $(FLAT_CLOCKS),--clocks $(FLAT_CLOCKS))
+
+FLAT_OUT ?= build/flat_timing
+# $(call flat_timing,TOP_NETLIST,ENGINE_NETLIST,PARASITICS,OUT)
+flat_timing = python3 scripts/flat_timing.py --top-netlist $1 --engine-netlist $2 $3 $(flat_clocks) \
+    --jobs $(FLAT_JOBS) --threads $(THREADS) --out $4
+
+# Full sign-off of the delivered design: both levels to GDS, the saturation
+# ECO at both levels, the command on each of the four configurations, and the
+# project's own checks on the routed netlists before and after the ECO and on
+# the patched RTL. The steps run side by side in SIGNOFF_LANES make jobs, each
+# step records its exit status in build/signoff_status/ and lets the others
+# go on, and the target fails if any step failed or did not run. In that run a
+# top's sign-off follows the engine's whose run its levels check reads, and
+# the top's two runs follow each other, since each takes about 30 GB for its
+# mutants. No step calls make again, so each stage is judged once.
+SIGNOFF_LANES ?= 2
+signoff_steps := signoff-engine signoff-top scan-shift-final flat-timing reset-check pass-bus-final ir-split \
+    signoff-engine-eco signoff-top-eco scan-shift-eco flat-timing-eco reset-check-eco pass-bus-eco ir-split-eco
 
 signoff:
-	@status=0; for step in $(signoff_steps); do \
-	    $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; \
-	done; exit $$status
+	@rm -rf build/signoff_status
+	@$(MAKE) --no-print-directory -k -j$(SIGNOFF_LANES) SIGNOFF_STATUS=1 $(signoff_steps); \
+	    status=0; for step in $(signoff_steps); do \
+	        if [ ! -f build/signoff_status/$$step ]; then echo "signoff: $$step did not run"; status=1; \
+	        elif [ "$$(cat build/signoff_status/$$step)" != 0 ]; then echo "signoff: $$step failed"; status=1; \
+	        else echo "signoff: $$step passed"; fi; \
+	    done; exit $$status
+
+# $(call step,NAME,COMMAND): a step of the sign-off. Under SIGNOFF_STATUS its
+# exit status goes to build/signoff_status/NAME and the recipe succeeds.
+define step
+@mkdir -p build/signoff_status
+@echo "step: $1"
+@rc=0; ( $2 ) || rc=$$?; \
+    if [ -n "$(SIGNOFF_STATUS)" ]; then echo $$rc > build/signoff_status/$1; rc=0; fi; exit $$rc
+endef
+
+# order between the steps of one sign-off, and only there
+after = $(if $(SIGNOFF_STATUS),$1)
 
 signoff-engine: engine-route
-	signoff run -j $(SIGNOFF_JOBS) signoff/pucch_engine.toml --out build/signoff/pucch_engine
+	$(call step,$@,signoff run -j $(SIGNOFF_JOBS) signoff/pucch_engine.toml --out build/signoff/pucch_engine)
 
-signoff-top: top-route
-	signoff run -j $(SIGNOFF_JOBS) signoff/pucch_top.toml -D engine_view=final_views/pucch_engine --out build/signoff/pucch_top
+signoff-top: top-route $(call after,signoff-engine)
+	$(call step,$@,signoff run -j $(SIGNOFF_JOBS) signoff/pucch_top.toml -D engine_view=final_views/pucch_engine \
+	    --out build/signoff/pucch_top)
 
-scan-shift-final: engine-route top-route
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST_STAGE=final
+scan-shift-final: build/pucch_engine/final.v build/pucch_top/final.v build/pucch_engine/pucch_engine_typical.lib
+	$(call step,$@,$(call scan_shift,final,build/pucch_engine/pucch_engine_typical.lib))
 
-pass-bus-final: top-route
-	$(MAKE) --no-print-directory pass-bus-check PASS_BUS_NETLIST=build/pucch_top/final.v
+flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_ENGINE_NETLIST) $(if $(FLAT_NO_PARASITICS),,$(FLAT_TOP_SPEF) $(FLAT_ENGINE_SPEF))
+	$(call step,$@,$(call flat_timing,$(FLAT_TOP_NETLIST),$(FLAT_ENGINE_NETLIST),$(flat_spef),$(FLAT_OUT)))
+
+# reads the frozen RTL
+reset-check:
+	$(call step,$@,python3 scripts/reset_check.py)
+
+pass-bus-final: build/pucch_top/final.v
+	$(call step,$@,python3 scripts/pass_bus_check.py build/pucch_top/final.v --out build/pass_bus_final)
+
+# reads report.json of each level's sign-off run in build/signoff/LEVEL
+ir-split: $(call after,signoff-engine signoff-top)
+	$(call step,$@,python3 scripts/ir_split.py)
+
+# The same on the saturation ECO, whose engine stands in all eight places of
+# the ECO top.
+signoff-engine-eco: eco-synth eco-engine $(call after,signoff-engine)
+	$(call step,$@,signoff run -j $(SIGNOFF_JOBS) signoff/pucch_engine_eco.toml --out build/signoff/pucch_engine_eco)
+
+signoff-top-eco: eco-rtl eco-top $(call after,signoff-engine-eco signoff-top)
+	$(call step,$@,signoff run -j $(SIGNOFF_JOBS) signoff/pucch_top_eco.toml --out build/signoff/pucch_top_eco)
+
+scan-shift-eco: build/pucch_engine/eco.v build/pucch_top/eco.v build/pucch_engine/eco_views/pucch_engine_typical.lib
+	$(call step,$@,$(call scan_shift,eco,build/pucch_engine/eco_views/pucch_engine_typical.lib))
+
+flat-timing-eco: build/pucch_top/eco.v build/pucch_engine/eco.v build/pucch_top/eco.spef build/pucch_engine/eco.spef
+	$(call step,$@,$(call flat_timing,build/pucch_top/eco.v,build/pucch_engine/eco.v,--top-spef build/pucch_top/eco.spef \
+	    --engine-spef build/pucch_engine/eco.spef,build/flat_timing_eco))
+
+# the patched RTL's files stand in for their namesakes
+eco_patched_files = $(patsubst b/%,%,$(shell sed -n 's/^+++ //p' $(eco_patches)))
+
+reset-check-eco: build/eco/rtl.patched
+	$(call step,$@,python3 scripts/reset_check.py --out build/reset_check_eco \
+	    $(foreach file,$(eco_patched_files),--replace build/eco/$(file)))
+
+pass-bus-eco: build/pucch_top/eco.v
+	$(call step,$@,python3 scripts/pass_bus_check.py build/pucch_top/eco.v --out build/pass_bus_eco)
+
+ir-split-eco: $(call after,signoff-engine-eco signoff-top-eco)
+	$(call step,$@,python3 scripts/ir_split.py --engine build/signoff/pucch_engine_eco --top build/signoff/pucch_top_eco)
 
 # layout pictures, from the DEF of detailed placement
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -282,19 +354,6 @@ runs/pictures/%_routed.png: build/%/final.odb scripts/layout_picture.py
 	    $(kit_lefs) $(filter %.lef,$($*_VIEWS))
 
 pictures: runs/pictures/pucch_engine_placed.png runs/pictures/pucch_top_placed.png
-
-# flat timing of the top with each engine from its own netlist and SPEF
-FLAT_TOP_NETLIST ?= build/pucch_top/final.v
-FLAT_ENGINE_NETLIST ?= build/pucch_engine/final.v
-FLAT_TOP_SPEF ?= build/pucch_top/final.spef
-FLAT_ENGINE_SPEF ?= build/pucch_engine/final.spef
-FLAT_JOBS ?= 1
-flat_spef = $(if $(FLAT_NO_PARASITICS),--no-parasitics,--top-spef $(FLAT_TOP_SPEF) --engine-spef $(FLAT_ENGINE_SPEF))
-flat_clocks = $(if $(FLAT_CLOCKS),--clocks $(FLAT_CLOCKS))
-
-flat-timing:
-	python3 scripts/flat_timing.py --top-netlist $(FLAT_TOP_NETLIST) --engine-netlist $(FLAT_ENGINE_NETLIST) \
-	    $(flat_spef) $(flat_clocks) --jobs $(FLAT_JOBS) --threads $(THREADS) --out build/flat_timing
 
 FORCE:
 

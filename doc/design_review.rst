@@ -39,7 +39,7 @@ none, and the test or run that covers it. The bench runs are those of
      - One absolute DTX threshold cannot serve 4 terms (format 0, one
        symbol) and 56 terms (format 1, 14 symbols).
      - medium
-     - ``DTX_THRESHOLD`` is a noise energy per (symbol, antenna) term and
+     - ``DTX_THRESHOLD`` is a threshold per (symbol, antenna) term and
        is multiplied by 4N.
      - bench run ``dtx`` (one register value, both PRB sizes, noise only
        and signal)

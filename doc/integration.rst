@@ -9,6 +9,10 @@ ports and registers are given in :doc:`interface`, and its function in
 Hand-off views
 --------------
 
+The delivered design is the saturation ECO: the ECO engine in all eight
+places of the ECO top (``eco.*``). The views before the ECO (``final.*``)
+are written too. ``LEVEL`` is ``pucch_engine`` or ``pucch_top``.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 40 30
@@ -17,27 +21,32 @@ Hand-off views
      - File
      - Status
    * - netlist
-     - ``build/LEVEL/8_dpl.v`` (placed), final netlist after routing
-     - placed only
+     - ``build/LEVEL/eco.v``, ``build/LEVEL/final.v``
+     - routed, both levels
+   * - DEF
+     - ``build/LEVEL/eco.def``, ``build/LEVEL/final.def``
+     - routed, both levels
    * - LEF
-     - ``build/pucch_engine/pucch_engine.lef``
-     - engine, from placement
+     - ``build/pucch_engine/{eco,final}_views/pucch_engine.lef``
+     - engine, from the routed database; none of the top
    * - Liberty
-     - ``build/pucch_engine/pucch_engine_{slow,typical,fast}.lib``
-     - engine, from placement, one corner a session
+     - ``build/pucch_engine/{eco,final}_views/pucch_engine_{slow,typical,fast}.lib``
+     - engine, from the routed database and its SPEF, one corner a session;
+       none of the top
    * - SDC
      - ``constraints/LEVEL_{func,shift}.sdc``
      - both levels, both modes
    * - SPEF
-     - extracted from the routed database
-     - not built yet
+     - ``build/LEVEL/eco.spef``, ``build/LEVEL/final.spef``
+     - extracted from the routed database, both levels
    * - GDS
-     - streamed from the routed database
-     - not built yet
+     - ``build/LEVEL/eco.gds``, ``build/LEVEL/final.gds``
+     - both levels; the top's holds the engine's layout
 
-``make`` builds every view from a clean checkout. The engine's views are
-written from its placed database until the routed one exists, so the top's
-timing against them is an estimate.
+``make`` builds every view from a clean checkout. The top's synthesis and
+placement take the engine's views of its placed database
+(``build/pucch_engine/pucch_engine.lef`` and ``pucch_engine_CORNER.lib``);
+its clock tree, routing and repair take those of the routed engine.
 
 Clocks and resets
 -----------------
@@ -80,12 +89,17 @@ Port budgets
      - south
      - 815
      - 815
-   * - ``rst_n``, ``scan_*``
+   * - ``rst_n``, ``scan_en``, ``scan_in[35:0]``, ``scan_out[35:0]``
      - south
-     - 407
-     - 407
+     - 81.4
+     - 81.4
+   * - ``scan_in[36]``, ``scan_out[36]`` (on ``axi_clk``)
+     - south
+     - 162.8
+     - 162.8
 
-Each figure is the time taken outside the detector, so the detector has
+``rst_n`` reaches registers at both ends of the spine, so it must come
+from a register beside the detector's pin. Each figure is the time taken outside the detector, so the detector has
 the rest of its clock's period less 25 ps of uncertainty. The minimum
 delay on every input is 0. Inside the top, each engine port has half the
 period on each side, with a minimum of 0 for hold, and ``scan_en`` a

@@ -275,8 +275,9 @@ word.
   dropped, and the framing-error counter counts it.
 * A word with ``re_sop`` = 1 that arrives while a PRB is open is taken and
   held. The dispatcher closes the open PRB by sending zero RE words to its
-  engine up to the 169th word and marks it truncated, and the
-  framing-error counter counts one. The held descriptor then opens its PRB
+  engine up to the 169th word and marks it truncated, and
+  ``FRAMING_COUNT`` counts the truncation at the early descriptor. The
+  held descriptor then opens its PRB
   as usual. ``re_ready`` is 0 from the cycle after the early descriptor
   until the padding is sent and the held descriptor has an engine.
 * Two descriptors in a row are the same case: the first PRB is padded with
@@ -316,7 +317,10 @@ A transfer happens at a rising ``clk`` edge at which ``rpt_valid`` and
 at 0 for any time. Every PRB that the dispatcher opens, and that no
 ``rst_n`` interrupts, gives exactly one report. Reports of one engine leave
 in the order of their PRBs. Reports of different engines may leave in any
-order.
+order. With ``rpt_ready`` held at 1 from a PRB's descriptor to its report,
+the report leaves within 2,233 cycles after the PRB's last word is taken
+at the port (:doc:`spec`, credit lead, and 7 cycles of RE broadcast),
+whatever the reports of other engines on the chain.
 
 .. list-table::
    :header-rows: 1
@@ -412,7 +416,8 @@ AXI output is driven from a register.
      - ``DTX_THRESHOLD``
      - RW
      - 0x00000400
-     - 15:0 noise energy per (symbol, antenna) term
+     - 15:0 DTX threshold per (symbol, antenna) term, in squared
+       correlation units
    * - 0x010
      - ``CORR_SHIFT``
      - RW
@@ -427,7 +432,8 @@ AXI output is driven from a register.
      - ``PRB_COUNT``
      - RO
      - 0
-     - descriptors taken
+     - PRBs opened; a held descriptor counts when its PRB opens after the
+       padding
    * - 0x024
      - ``REPORT_COUNT``
      - RO
@@ -471,9 +477,9 @@ The slave takes a read address when no read response is pending. The value
 returned is the register's value just before the ``s_axi_aclk`` edge that
 completes the address handshake, and ``s_axi_rvalid`` rises at that edge.
 A read whose address handshake completes at the edge where a write takes
-effect returns the value from before the write. A counter is read as it
-stood two ``clk`` edges before the capture edge, with every event sampled
-up to then, and all 32 bits belong to one count.
+effect returns the value from before the write. A counter read returns the
+events at edges up to two ``clk`` edges before the capture edge (three for
+``PRB_COUNT`` and ``FRAMING_COUNT``), and all 32 bits belong to one count.
 
 Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -483,8 +489,9 @@ carried to the engines, which sample them with each descriptor. A new value
 applies to every PRB whose descriptor is taken 16 or more cycles after the
 write takes effect. PRBs whose descriptors are taken earlier may see either
 value. Once ``CONTROL.enable`` is cleared, no descriptor is taken at or after the
-third ``clk`` edge after the write takes effect, and an open PRB is
-finished.
+third ``clk`` edge after the write takes effect, except an early descriptor
+inside an open PRB, which is held until ``CONTROL.enable`` is 1 again, and
+an open PRB is finished.
 
 Resets
 ------
@@ -539,7 +546,7 @@ Where requests meet
    * - AXI write address and data in different cycles, either first
      - the write waits for both; the order is free
    * - counter read while it counts
-     - the count two ``clk`` edges before the capture edge
+     - the count as Read gives it
    * - several engines hold a credit when a descriptor arrives
      - the lowest-numbered one takes the PRB
    * - two engines return credits in one cycle

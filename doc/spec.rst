@@ -287,9 +287,9 @@ the PRB uses, over every ``k``, at the energy indices that the format uses
 
 The DTX threshold in metric units is
 ``(DTX_THRESHOLD * 4N + 2^(g-1)) >> g``. The report is DTX when the best
-metric is below it. ``DTX_THRESHOLD`` is the noise energy of one rotated
-correlation, in squared correlation units, so the threshold follows the
-number of terms.
+metric is below it. ``DTX_THRESHOLD`` is set above the noise energy of one
+rotated correlation (four times it in the test cases), so the threshold
+follows the number of terms.
 
 Engine
 ------
@@ -384,8 +384,13 @@ lanes need the new PRB:
      - about 186
 
 A PRB therefore waits at most ``600 - 182 = 418`` cycles for the lanes
-after its last RE is written. Its report leaves within
-``418 + 1,536 + 40 = 1,994`` cycles, against the bound of 1.6 PRB intervals
+after its last RE is written, and its report leaves within
+``418 + 1,536 + 40 = 1,994`` cycles. A PRB without lane work (a descriptor
+error) between two PRBs of one engine holds the second corr bank until the
+first PRB's lanes end, so the correlation of the PRB after it (224 cycles)
+starts only then. That PRB waits at most ``418 + 224 + 8 = 650`` cycles for
+the lanes, and its report leaves within ``650 + 1,536 + 40 = 2,226`` cycles
+after its last RE is written, against the bound of 1.6 PRB intervals
 (2,560 cycles at two lanes).
 
 Rate
