@@ -256,11 +256,15 @@ flat_timing = python3 scripts/flat_timing.py --top-netlist $1 --engine-netlist $
 # project's own checks on the routed netlists before and after the ECO and on
 # the patched RTL. The steps run side by side in SIGNOFF_LANES make jobs, each
 # step records its exit status in build/signoff_status/ and lets the others
-# go on, and the target fails if any step failed or did not run. In that run a
-# top's sign-off follows the engine's whose run its levels check reads, and
-# the top's two runs follow each other, since each takes about 30 GB for its
-# mutants. No step calls make again, so each stage is judged once.
-SIGNOFF_LANES ?= 2
+# go on, and the target fails if any step failed or did not run. The four
+# sign-off runs follow each other (engine, ECO engine, top, ECO top): a
+# top's levels check reads the engine's run, and a top's run takes about
+# 30 GB for its mutants. Make starts waiting jobs first come, first served:
+# with two lanes, the ECO engine's stage and the engine's run held both while
+# the top's clock stage, at the head of the longest chain, waited. With three,
+# only the ECO engine's four views (about a minute each) can hold all of them.
+# No step calls make again, so each stage is judged once.
+SIGNOFF_LANES ?= 3
 signoff_steps := signoff-engine signoff-top scan-shift-final flat-timing reset-check pass-bus-final ir-split \
     signoff-engine-eco signoff-top-eco scan-shift-eco flat-timing-eco reset-check-eco pass-bus-eco ir-split-eco
 
@@ -288,7 +292,7 @@ after = $(if $(SIGNOFF_STATUS),$1)
 signoff-engine: engine-route
 	$(call step,$@,signoff run -j $(SIGNOFF_JOBS) signoff/pucch_engine.toml --out build/signoff/pucch_engine)
 
-signoff-top: top-route $(call after,signoff-engine)
+signoff-top: top-route $(call after,signoff-engine signoff-engine-eco)
 	$(call step,$@,signoff run -j $(SIGNOFF_JOBS) signoff/pucch_top.toml -D engine_view=final_views/pucch_engine \
 	    --out build/signoff/pucch_top)
 

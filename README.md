@@ -141,7 +141,7 @@ addc8ac).
 | `make top` | top through placement, in `build/pucch_top/` |
 | `make engine-route` | engine clock tree, routing, fill, extraction and GDS (`routed.*`), two repair rounds on extracted parasitics (`repaired.*`, `rerouted.*`), the threshold-voltage stage (`final.*`), clock reports and the views for the top |
 | `make top-route` | top clock tree, routing, repair and GDS against the routed engine's views, with its clock reports |
-| `make signoff` | the delivered design judged from a clean checkout: both levels and the saturation ECO at both levels to GDS, `signoff run` in full on all four configurations (steps `signoff-engine`, `signoff-top`, `signoff-engine-eco`, `signoff-top-eco`), and the project's own checks before and after the ECO: scan shift (`scan-shift-final`, `scan-shift-eco`), flat timing (`flat-timing`, `flat-timing-eco`), the four-state reset check on the frozen and the patched RTL (`reset-check`, `reset-check-eco`), the passing-bus count (`pass-bus-final`, `pass-bus-eco`) and the IR split (`ir-split`, `ir-split-eco`). The steps run in `SIGNOFF_LANES` (default 2) make jobs, each step's exit status is kept in `build/signoff_status/`, and the target fails if any step failed or did not run |
+| `make signoff` | the delivered design judged from a clean checkout: both levels and the saturation ECO at both levels to GDS, `signoff run` in full on all four configurations (steps `signoff-engine`, `signoff-top`, `signoff-engine-eco`, `signoff-top-eco`), and the project's own checks before and after the ECO: scan shift (`scan-shift-final`, `scan-shift-eco`), flat timing (`flat-timing`, `flat-timing-eco`), the four-state reset check on the frozen and the patched RTL (`reset-check`, `reset-check-eco`), the passing-bus count (`pass-bus-final`, `pass-bus-eco`) and the IR split (`ir-split`, `ir-split-eco`). The steps run in `SIGNOFF_LANES` (default 3) make jobs, the four sign-off runs one after another, each step's exit status is kept in `build/signoff_status/`, and the target fails if any step failed or did not run |
 | `make reset-check`, `make pass-bus-check`, `make ir-split` | four-state reset check, passing-bus register count, IR split between the levels |
 | `make power-sources` | regenerates the sign-off feed points in `signoff/*_power.toml` from the top's grid |
 | `make flat-timing`, `make flat-timing-eco` | flat timing of the final top (of the ECO top) with every engine from the final (the ECO) engine's netlist and SPEF, in `build/flat_timing/` (`build/flat_timing_eco/`) |
