@@ -341,6 +341,26 @@ is an estimate. The commit is the one whose files reproduce the run.
      - 0 router markers; drc passes
      - 3,100.1
      - 21,339
+   * - :doc:`make_signoff` (engine)
+     - 6d4a5cf
+     - final; full sign-off run
+     - +0.6
+     - 0
+     - +8.2
+     - 0
+     - 0 router markers; drc passes
+     - 10,957.5
+     - 85,897
+   * - :doc:`make_signoff` (ECO engine)
+     - 5ede642
+     - ECO; full sign-off run
+     - -10.9
+     - -29.2
+     - +8.4
+     - 0
+     - 0 router markers; drc passes
+     - 11,064.8
+     - 86,740
 
 In the placement rows, hold is before the clock tree and before any hold
 repair, and overflow and DRC are not run. The routed
@@ -374,3 +394,8 @@ again. Its density row is the same at a placement density of 0.45.
 The row of :doc:`top_rounds` is its full sign-off run (setup and output
 setup at SS, hold at FF), with the overflow of its second round's global
 route and the standard cells without fill and taps.
+
+The rows of :doc:`make_signoff` are the sign-off runs of the build that
+``make signoff`` made from an empty build folder: setup and TNS at SS,
+hold at FF, cell area without the SRAMs (sign-off's figure); the ECO
+engine's TNS is its threshold-voltage stage's.

@@ -1,0 +1,209 @@
+make signoff from an empty build folder
+=======================================
+
+The build folder was empty at the start, so every stage of both levels ran
+again from the committed files, at THREADS=8 unless given. The engine and
+the top's stages through placement ran as ``make -j2 THREADS=8
+engine-route top`` at commit b158a16. ``make signoff THREADS=8
+SIGNOFF_JOBS=6`` of commit 6d4a5cf (two lanes) then found them up to date
+and went on. In that run the ECO engine's stage and the engine's sign-off
+run held both lanes while the top's clock stage waited. It was stopped
+and started again with the top's back end named first among its goals
+(a change to the Makefile that was not committed). The same two jobs took
+both lanes again, since make starts jobs that wait for a lane in the order
+they were queued. The ECO engine's stage was then stopped, and the top's
+clock stage took its lane. The ECO engine was built beside the run by
+``make THREADS=4 eco-synth eco-engine-views`` at commit 5ede642, which
+gives ``make signoff`` three lanes by default for that reason and runs
+the four sign-off runs one after another. Every stage file is the same at
+all three commits, and the same as at commit 8b2505b.
+
+Engine
+------
+
+Stage times, in seconds: synthesis 72, floorplan 9, grid 49, scan 11,
+global placement 263, stitch 10, resize 120, detailed placement 17, clock
+374, global route 881, detailed route 1,555, routed 144, first round
+2,223, second round 2,162, threshold-voltage stage 243, views 11 to 50
+each.
+
+Figures from the stage logs' ``slack`` lines, setup at SS and hold at FF on
+each stage's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Markers
+   * - detailed placement (placement parasitics, ideal clocks)
+     - +21.1
+     - n/a
+     - n/a
+   * - clock tree (after its repair)
+     - +0.5
+     - +7.9 at SS
+     - n/a
+   * - global route (after its repair)
+     - -207.0
+     - -52.8 at SS
+     - n/a
+   * - routed, extracted
+     - -179.8 (568 endpoints)
+     - -55.3 (276 endpoints)
+     - 0
+   * - first repair round (1,967 cells added, 21 resized, 80 swaps)
+     - -15.8 (41 endpoints)
+     - -27.0 (160 endpoints)
+     - 0
+   * - second repair round
+     - -1.6 (2 endpoints)
+     - +8.2
+     - 0
+   * - final (threshold-voltage stage, 3 swaps)
+     - +0.6
+     - +8.2
+     - 0
+
+Synthesis (76,543 cells, 31.8% SLVT), placement, the clock stage and the
+global route give the same figures as the engine of
+:doc:`engine_booth_digits`. The detailed route differs a little (-179.8
+against -178.4 ps), and the rounds take it on to a final setup of +0.6 ps
+rather than +9.5 ps. The final engine has 85,897 cells (85,727 before),
+25.8% SLVT (22,140, ``scripts/vt_mix.py``). Clock report of the final
+database: insertion 461.7, 327.3 and 252.0 ps at SS, typical and FF, skew
+49.2, 48.8 and 49.2 ps, register clock-pin slew 54.5, 36.7 and 28.0 ps.
+
+The engine's sign-off step (``signoff run -j 6 signoff/pucch_engine.toml``)
+ended **SIGNOFF PASS pucch_engine: 29 passed** in 2,124 s: setup +0.6 ps
+at SS and hold +8.2 ps at FF, IR drop 0.31%, clock-pin slew 36.7 ps at
+typical, drc 0 violations, 0 router markers, rtl 7 of 7 items. Its lines:
+
+.. code-block:: text
+
+   signoff 1.6d: pucch_engine (block, asap7); logs in build/signoff/pucch_engine
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 40 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 49 s
+   PASS  design       14 of 14 items passed, 62 s
+   PASS  equiv        6 of 6 items passed, 88 s
+   PASS  crossings    4 of 4 items passed, 90 s
+   PASS  placement    4 of 4 items passed, 90 s
+   PASS  grid         7 of 7 items passed, 163 s
+   PASS  lvs          7 of 7 items passed, 330 s
+   PASS  coverage     3 of 3 items passed, 449 s
+   PASS  electrical   13 of 13 items passed, 508 s
+   PASS  parasitics   3 of 3 items passed, 510 s
+   PASS  bench        15 of 15 items passed, 510 s
+   PASS  corners      11 of 11 items passed, 512 s
+   PASS  slack        36 of 36 items passed, 512 s
+   PASS  exceptions   3 of 3 items passed, 1081 s
+   PASS  clocks       10 of 10 items passed, 1082 s
+   PASS  constrained  19 of 19 items passed, 1082 s
+   PASS  sdc          20 of 20 items passed, 1082 s
+   PASS  power        3 of 3 items passed, 1085 s
+   PASS  macros       15 of 15 items passed, 1220 s
+   PASS  routing      6 of 6 items passed, 1385 s
+   PASS  rtl          7 of 7 items passed, 1498 s
+   PASS  gatesim      24 of 24 items passed, 1562 s
+   PASS  ir           2 of 2 items passed, 1708 s
+   PASS  drc          3 of 3 items passed, 1741 s
+   PASS  mutants      2 of 2 items passed, 2124 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pucch_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Saturation ECO on the engine
+----------------------------
+
+``make THREADS=4 eco-synth eco-engine-views`` (commit 5ede642): ECO round
+3,203 s, threshold-voltage stage 252 s, views 48 s a corner.
+
+* ECO round: 85,903 cells before, 86,746 after, 843 added (0.98%), 3
+  resized, 3 swapped. Setup repair met +11.1 ps on placement estimates of
+  the new nets; once routed and extracted, -18.7 ps at SS (24 endpoints),
+  hold +8.4 ps at FF. No router marker.
+* Threshold-voltage stage: 24 swaps, none undone, SLVT 25.66%; setup
+  -10.9 ps at SS (9 endpoints, -29.2 ps in all), hold +8.4 ps at FF.
+
+The worst path runs from ``u_correlator/negate_i_reg`` through its buffer
+tree into ``u_correlator/basis[31]_reg``; the tree's ``BUFx16f``
+``place8329`` drives a long wire and takes 111 ps. On the engine of
+:doc:`engine_booth_digits`, the same ECO ended at +4.0 ps.
+
+``make SIGNOFF_JOBS=6 signoff-engine-eco`` (``signoff run -j 6
+signoff/pucch_engine_eco.toml``, 2,257 s) ended **SIGNOFF FAIL
+pucch_engine_eco: 29 passed; failed: slack** (-10.9 ps at SS). Frozen,
+equiv against the patched RTL's synthesis, rtl, drc, lvs, gatesim, bench,
+coverage, mutants and ir (0.31%) pass. The miss is listed in
+``signoff/pending``, so the configuration is open on it. Its lines:
+
+.. code-block:: text
+
+   signoff 1.6d: pucch_engine_eco (block, asap7); logs in build/signoff/pucch_engine_eco
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 47 s
+   PASS  structure    7 of 7 items passed, 57 s
+   PASS  design       14 of 14 items passed, 122 s
+   PASS  frozen       6 of 6 items passed, 222 s
+   PASS  grid         7 of 7 items passed, 268 s
+   PASS  parasitics   3 of 3 items passed, 280 s
+   PASS  electrical   13 of 13 items passed, 283 s
+   FAIL  slack        35 of 36 items passed, 286 s
+   PASS  placement    4 of 4 items passed, 287 s
+   PASS  corners      11 of 11 items passed, 297 s
+   PASS  crossings    4 of 4 items passed, 314 s
+   PASS  coverage     3 of 3 items passed, 347 s
+   PASS  lvs          7 of 7 items passed, 412 s
+   PASS  exceptions   3 of 3 items passed, 711 s
+   PASS  constrained  19 of 19 items passed, 711 s
+   PASS  clocks       10 of 10 items passed, 712 s
+   PASS  sdc          20 of 20 items passed, 712 s
+   PASS  bench        15 of 15 items passed, 781 s
+   PASS  power        3 of 3 items passed, 1169 s
+   PASS  equiv        6 of 6 items passed, 1293 s
+   PASS  routing      6 of 6 items passed, 1401 s
+   PASS  macros       15 of 15 items passed, 1401 s
+   PASS  gatesim      24 of 24 items passed, 1609 s
+   PASS  rtl          7 of 7 items passed, 1727 s
+   PASS  drc          3 of 3 items passed, 1835 s
+   PASS  ir           2 of 2 items passed, 1863 s
+   PASS  mutants      2 of 2 items passed, 2257 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL pucch_engine_eco (not signed off): 29 passed; failed: slack; not applicable: antenna, rebuilt, levels, faults
+
+Top
+---
+
+Stage times of the top through placement, in seconds: synthesis 9,
+floorplan 6, grid 118, scan 6, global placement 40, stitch 7, resize 10,
+detailed placement 10. Then, in ``make signoff``: clock 271, global route
+1,666, detailed route 3,800, routed 126.
+
+* Clock stage (placement parasitics): setup -31.6 ps at SS and hold +9.6 ps
+  (worst of SS and FF) after its repair; ``clk`` insertion 916.2, 671.2 and 529.7 ps at SS,
+  typical and FF, the engines' clk pins 458.9 to 459.5 ps ahead at SS
+  (target 461.7 ps, the engine's insertion).
+* Global route: -308.2 ps setup before its repair.
+* Detailed route: 113 markers where the route ends; the repair rounds
+  route every signal net again.
+* Routed, extracted: setup -98.5 ps at SS (264 endpoints), hold -2.2 ps
+  at SS and -13.5 ps at FF.
+
+The first repair round was running when this record was written. The
+second round, the threshold-voltage stage, the ECO top, the top's two
+sign-off runs, flat timing before and after the ECO, the scan shift
+simulations and the passing-bus count on the routed netlists, and both IR
+splits have not run yet in this build. The four-state reset check passed
+on the frozen RTL and on the patched RTL (both steps of ``make signoff``).

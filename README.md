@@ -30,39 +30,54 @@ typical-only views.
 
 | Target | Specification | Measured | Where |
 | --- | --- | --- | --- |
-| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | engine met: +9.5 ps at SS (full sign-off run, SIGNOFF PASS); its saturation ECO met, +4.0 ps (SIGNOFF PASS); top not met: the final top on the current engine's views -34.7 ps at SS on 5 port and register endpoints and -38.5 ps on the output `scan_out[19]`, met at TT (+62.2 ps) and FF (+117.5 ps) (full sign-off run); flat -194.6 ps at SS, `scan_in[1]` into an engine's first scan flop in the functional mode (all on extracted parasitics) | `runs/engine_booth_digits.rst`, `runs/top_rounds.rst` |
+| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | engine met: +0.6 ps at SS (`make signoff` from an empty build folder, SIGNOFF PASS; +9.5 ps in the earlier build); its saturation ECO not met: -10.9 ps at SS on 9 endpoints (SIGNOFF FAIL on slack alone; +4.0 ps and SIGNOFF PASS on the earlier build's engine); top not met: the final top on the current engine's views -34.7 ps at SS on 5 port and register endpoints and -38.5 ps on the output `scan_out[19]`, met at TT (+62.2 ps) and FF (+117.5 ps) (full sign-off run); flat -194.6 ps at SS, `scan_in[1]` into an engine's first scan flop in the functional mode (all on extracted parasitics) | `runs/make_signoff.rst`, `runs/engine_booth_digits.rst`, `runs/top_rounds.rst` |
 | register clock | 614.4 MHz, `clk` divided by two, synchronous | constrained as a generated clock; timed at top placement | `constraints/` |
 | scan shift | 200 MHz | shift-mode SDC at 5 ns at both levels, its setup met at SS and FF in sign-off and flat; chains flushed in simulation on the final engine's and the final top's netlists (`make scan-shift-final`) | `constraints/`, `make scan-shift`, `runs/engine_booth_digits.rst`, `runs/top_rounds.rst` |
 | uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
-| hold at SS and FF | met | engine +16.1 ps at SS and +7.7 ps at FF (stage log; the full sign-off run's hold items pass, worst +7.7 ps); its ECO +7.9 ps at FF (sign-off run); final top +10.0 ps at SS and +4.6 ps at FF (full sign-off run); flat +1.4 ps at SS and -6.7 ps at FF (engine report outputs into the report stage) | `runs/engine_booth_digits.rst`, `runs/top_rounds.rst` |
+| hold at SS and FF | met | engine +22.1 ps at SS and +8.2 ps at FF, its ECO +23.1 and +8.4 ps (`make signoff`); final top +10.0 ps at SS and +4.6 ps at FF (full sign-off run); flat +1.4 ps at SS and -6.7 ps at FF (engine report outputs into the report stage) | `runs/make_signoff.rst`, `runs/engine_booth_digits.rst`, `runs/top_rounds.rst` |
 | detections per slot | 3,072 at least | 3,201 | bench `workload` |
 | PRB interval | 1,600 cycles at most | 1,537 | bench `workload` |
 | report latency | 2,560 cycles at most | 1,985 | bench `workload` |
 | passing bus | exactly three cycles | checked in every cycle of every bench run; three registers on every bit of the final top (`make pass-bus-final`) | bench, `scripts/pass_bus_check.py`, `runs/top_rounds.rst` |
-| SLVT share | 28% of cells at most | engine 26.0% placed (20,548 of 79,032, capped at 26% in the resize stage), 25.8% final (22,129 of 85,727); its ECO 25.70% (stage log); final top 8.5% (1,816 of 21,339) | `runs/engine_booth_digits.rst`, `runs/top_rounds.rst`, `scripts/vt_mix.py` |
+| SLVT share | 28% of cells at most | engine 26.0% placed (capped at 26% in the resize stage), 25.8% final (22,140 of 85,897); its ECO 25.66% (stage log; `make signoff`); final top 8.5% (1,816 of 21,339) | `runs/make_signoff.rst`, `runs/engine_booth_digits.rst`, `runs/top_rounds.rst`, `scripts/vt_mix.py` |
 | top outline | 2:1, long side east-west | 751.68 x 375.84 um, 2.000 | `runs/top_placement.rst` |
 | channels | 12 um at most | 11.52 um | `runs/top_placement.rst` |
 | engine utilization | 54% at the start | 53.6% at floorplan, 60% final | `runs/engine_route.rst`, `runs/engine_booth_digits.rst` |
 | layers | engine M1-M5, top M1-M7, M8-M9 power | engine and its ECO routed on M2-M5 with no router marker; final top routed on M2-M7 with no router marker, and the routing check passes (no open, no short, nothing above M7) | `runs/engine_booth_digits.rst`, `runs/top_rounds.rst` |
-| clock-pin slew | 60 ps at typical | engine registers 35.9 ps, final top registers 38.2 ps (sign-off clocks check); skew at typical 47.5 ps in the engine, 37.0 ps at the final top (`clock_report.txt`) | `runs/engine_booth_digits.rst`, `runs/top_rounds.rst` |
-| static IR drop | 3% per rail (0.6% engine, 2.4% top) | engine 0.27% on VDD and 0.32% on VSS (full sign-off run); final top VDD 1.69%, VSS 2.02% (full sign-off run); 2.336% a rail in all (`make ir-split`) | `runs/engine_booth_digits.rst`, `runs/top_rounds.rst` |
-| engine size | about 26,000 cells (bar 78,000) | 76,543 synthesized (75,643 by the size check, buffers and ties aside), 85,727 final | `runs/engine_booth_digits.rst` |
+| clock-pin slew | 60 ps at typical | engine registers 36.7 ps (`make signoff`), final top registers 38.2 ps (sign-off clocks check); skew at typical 48.8 ps in the engine, 37.0 ps at the final top (`clock_report.txt`) | `runs/make_signoff.rst`, `runs/engine_booth_digits.rst`, `runs/top_rounds.rst` |
+| static IR drop | 3% per rail (0.6% engine, 2.4% top) | engine 0.31% on the worst rail (`make signoff`); final top VDD 1.69%, VSS 2.02% (full sign-off run); 2.336% a rail in all (`make ir-split`) | `runs/make_signoff.rst`, `runs/engine_booth_digits.rst`, `runs/top_rounds.rst` |
+| engine size | about 26,000 cells (bar 78,000) | 76,543 synthesized (75,226 logic cells by the size check), 85,897 final (`make signoff`) | `runs/make_signoff.rst`, `runs/engine_booth_digits.rst` |
 | top size | about 14,000 cells (bar 42,000) | 12,087 synthesized, 21,339 final | `runs/top_placement.rst`, `runs/top_rounds.rst` |
-| saturation ECO | at most 3% of engine cells | on the current engine the round adds 840 cells of 85,733 (0.98%), resizes 2 and swaps 5, and its threshold-voltage stage swaps 21 more; setup and hold met, no router marker, SIGNOFF PASS; on the earlier engine 381 of 88,430 (0.43%) | `runs/engine_booth_digits.rst`, `runs/eco_saturation.rst` |
-| sign-off | SIGNOFF PASS at both levels and flat | engine SIGNOFF PASS (28 checks) and its ECO SIGNOFF PASS (29 checks), commit b0d6522's engine; the final top is not signed off: SIGNOFF OPEN, 27 checks pass, drc and lvs among them, and slack and electrical are open; the ECO top misses as the final top does; flat timing fails | `runs/engine_booth_digits.rst`, `runs/top_rounds.rst`, `signoff/pending` |
+| saturation ECO | at most 3% of engine cells | on the engine of `make signoff` the round adds 843 cells of 85,903 (0.98%), resizes 3 and swaps 3, and its threshold-voltage stage swaps 24 more; hold met, setup -10.9 ps at SS, no router marker, SIGNOFF FAIL on slack alone; on the earlier build's engine 840 cells, setup and hold met, SIGNOFF PASS | `runs/make_signoff.rst`, `runs/engine_booth_digits.rst`, `runs/eco_saturation.rst` |
+| sign-off | SIGNOFF PASS at both levels and flat | engine SIGNOFF PASS (29 checks, `make signoff` from an empty build folder); its ECO SIGNOFF FAIL on slack alone (29 checks pass), open under its pending row; in the earlier build, engine and ECO SIGNOFF PASS; the final top is not signed off: SIGNOFF OPEN, 27 checks pass, drc and lvs among them, and slack and electrical are open; the ECO top misses as the final top does; flat timing fails | `runs/make_signoff.rst`, `runs/engine_booth_digits.rst`, `runs/top_rounds.rst`, `signoff/pending` |
 
 ## Status
 
-The design is **not signed off**: the engine is, the top is not. The
-engine figures come from the engine built from the RTL of commit 25b1cc7
-(the Booth-digit change, `runs/rtl_freeze.rst`) with the flow of commit
-b0d6522, whose resize stage caps the SLVT share at 26%
-(`runs/engine_booth_digits.rst`). Its full `signoff run` is **SIGNOFF
-PASS** (28 checks), and so is the saturation ECO's on it (29 checks). The
-top's figures come from the final top on that engine's views, with port
-taps at a global placement density of 0.45, through both repair rounds
-and the threshold-voltage stage (flow of commit 8b2505b,
-`runs/top_rounds.rst`). What is closed:
+The design is **not signed off**. The delivered design is the saturation
+ECO: the ECO engine in all eight places of the ECO top. `make signoff`
+judges it, and its first run from an empty build folder (commits 6d4a5cf
+and 5ede642, `runs/make_signoff.rst`) has not ended: the engine and the ECO engine are
+built and through their sign-off runs, and the top was in its first
+repair round when this was written. So two builds give the figures here:
+
+* `make signoff` from an empty build folder, flow files unchanged since
+  commit 8b2505b: the engine **SIGNOFF PASS** (29 checks, setup +0.6 ps at
+  SS); the ECO engine SIGNOFF FAIL on slack alone, -10.9 ps at SS, with
+  the other 29 checks passing, and open under its pending row; the top
+  routed and in its repair rounds; the reset check on the frozen and the
+  patched RTL passes. The ECO top, the top's two sign-off runs, flat
+  timing before and after the ECO, the scan shift simulations and
+  passing-bus counts on the routed netlists and both IR splits have not
+  run in this build yet.
+* the earlier build, whose folder is gone: the engine of the RTL of
+  commit 25b1cc7 with the flow of commit b0d6522
+  (`runs/engine_booth_digits.rst`), SIGNOFF PASS, and its ECO, SIGNOFF
+  PASS; the final top on that engine's views through both repair rounds
+  and the threshold-voltage stage (flow of commit 8b2505b,
+  `runs/top_rounds.rst`), and the ECO top (`make eco-top`, judged without
+  drc, coverage and mutants). All top figures below are from that build.
+
+What is closed:
 
 * specification, interface, integration notes and review table (`doc/`);
 * the bit-accurate reference model and its generated cases;
@@ -76,13 +91,10 @@ and the threshold-voltage stage (flow of commit 8b2505b,
   levels;
 * the engine: synthesis, scan, placement with the SLVT cap, clock tree,
   global and detailed routing (no marker), both repair rounds, the
-  threshold-voltage stage, fill, extraction, GDS and views. Setup +9.5 ps
-  at SS, hold +7.7 ps at FF, SLVT 25.8%; **SIGNOFF PASS**, every check
-  (drc, lvs, equiv, rtl, gatesim, bench, coverage, mutants, ir, clocks,
-  electrical and the rest);
-* the saturation ECO on that engine: 840 cells (0.98%), setup +4.0 ps,
-  hold +7.9 ps, no marker; **SIGNOFF PASS**, frozen placement and equiv
-  against the patched RTL's synthesis included;
+  threshold-voltage stage, fill, extraction, GDS and views. In `make
+  signoff`: setup +0.6 ps at SS, hold +8.2 ps at FF, SLVT 25.8%;
+  **SIGNOFF PASS**, every check (drc, lvs, equiv, rtl, gatesim, bench,
+  coverage, mutants, ir, clocks, electrical and the rest);
 * the final top: routed with no router marker; its full `signoff run` is
   SIGNOFF OPEN and passes 27 checks, among them drc, lvs, routing, clocks (port registers
   26.1 ps from the mean, window 40.7 ps), ir, equiv, gatesim, bench,
@@ -97,6 +109,13 @@ and the threshold-voltage stage (flow of commit 8b2505b,
 
 What is open, each with its figure in `signoff/pending`:
 
+* the ECO engine of `make signoff`: setup -10.9 ps at SS on 9 endpoints,
+  `negate_i_reg` into the `basis` registers through a buffer driving a
+  long wire; the ECO round met setup on placement estimates (+11.1 ps)
+  and its route did not. Its 843 cells (0.98%), hold, frozen placement,
+  equiv, drc and lvs pass;
+* the rest of `make signoff`'s run (above), and with it the delivered
+  design's top, flat timing and own checks;
 * the final top's setup at SS: five endpoints miss by up to 34.7 ps and
   the output `scan_out[19]` by 38.5 ps, all on paths from or to ports
   (`re_valid`, `rpt_ready`, two `scan_in` wires into the engines, and an
