@@ -201,8 +201,13 @@ detailed placement 10. Then, in ``make signoff``: clock 271, global route
 * Routed, extracted: setup -98.5 ps at SS (264 endpoints), hold -2.2 ps
   at SS and -13.5 ps at FF.
 
-The first repair round was running when this record was written. The
-second round, the threshold-voltage stage, the ECO top, the top's two
+* First repair round (4,041 s): setup -149.8 ps at SS (112 endpoints),
+  hold +12.3 ps at SS and +4.9 ps at FF; 7 markers where its detailed
+  route ends after 15 passes. The earlier build's first round gave
+  -387.3 ps on 109 endpoints and 36 markers (:doc:`top_rounds`).
+
+The second round was starting when this record was written, and the
+session's end stops it. The the threshold-voltage stage, the ECO top, the top's two
 sign-off runs, flat timing before and after the ECO, the scan shift
 simulations and the passing-bus count on the routed netlists, and both IR
 splits have not run yet in this build. The four-state reset check passed

@@ -57,14 +57,14 @@ The design is **not signed off**. The delivered design is the saturation
 ECO: the ECO engine in all eight places of the ECO top. `make signoff`
 judges it, and its first run from an empty build folder (commits 6d4a5cf
 and 5ede642, `runs/make_signoff.rst`) has not ended: the engine and the ECO engine are
-built and through their sign-off runs, and the top was in its first
-repair round when this was written. So two builds give the figures here:
+built and through their sign-off runs, and the top is through its first
+repair round (-149.8 ps at SS on 112 endpoints, hold met). So two builds give the figures here:
 
 * `make signoff` from an empty build folder, flow files unchanged since
   commit 8b2505b: the engine **SIGNOFF PASS** (29 checks, setup +0.6 ps at
   SS); the ECO engine SIGNOFF FAIL on slack alone, -10.9 ps at SS, with
   the other 29 checks passing, and open under its pending row; the top
-  routed and in its repair rounds; the reset check on the frozen and the
+  routed and through its first repair round; the reset check on the frozen and the
   patched RTL passes. The ECO top, the top's two sign-off runs, flat
   timing before and after the ECO, the scan shift simulations and
   passing-bus counts on the routed netlists and both IR splits have not
