@@ -131,8 +131,8 @@ pucch_top_VT_MARKERS := 1
 $(eval $(call finish_rules,pucch_top,$(top_route_env),$(sort $(top_route_view_files) $(ENGINE_GDS))))
 
 # insertion delay, skew, clock-pin slew and the engines' lead, one session a
-# corner and mode
-top_clock_report = python3 scripts/clock_report.py $1 --level pucch_top --clock-ports "clk s_axi_aclk" \
+# corner and mode, and the skew allowed between the clk and s_axi_aclk pins
+top_clock_report = python3 scripts/clock_report.py $1 --level pucch_top --clock-ports "clk s_axi_aclk" --cross "clk axi_clk" \
     --views "$(filter %.lib,$(top_route_views))" --lead-target $(ENGINE_INSERTION) --output $2
 
 build/pucch_top/clock_report_cts.txt: build/pucch_top/9_cts.odb $(ENGINE_INSERTION) scripts/clock_report.py

@@ -105,6 +105,23 @@ foreach port $::env(CLOCK_PORTS) {
     puts "result $port tree_cells $tree_cells"
     puts "pin $port slew_tree $slew_tree_pin"
 }
+# worst setup and hold slack between two clocks, each way, which bounds the
+# skew allowed between their pins
+if {$::env(CROSS) ne ""} {
+    lassign $::env(CROSS) first second
+    foreach {from to} [list $first $second $second $first] {
+        foreach side {max min} {
+            set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
+                -group_path_count 1 -endpoint_path_count 1]
+            if {[llength $paths]} {
+                puts "result - cross_${from}_${to}_$side [get_property [lindex $paths 0] slack]"
+                puts "pin - cross_${from}_${to}_$side [get_full_name [get_property [lindex $paths 0] endpoint]]"
+            } else {
+                puts "pin - cross_${from}_${to}_$side none"
+            }
+        }
+    }
+}
 set hold 0
 foreach inst [$block getInsts] {
     if {[string match hold* [$inst getName]]} {
@@ -145,13 +162,13 @@ def read_targets(path):
     return targets
 
 
-def measure(database, spef, global_route, level, mode, corner, ports, views):
+def measure(database, spef, global_route, level, mode, corner, ports, views, cross=()):
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
         script.write(MEASURE)
     environment = dict(os.environ, DATABASE=database, SPEF=spef or "", GLOBAL_ROUTE=str(int(global_route)),
                        CORNER=corner,
                        SDC=f"constraints/{level}_{mode}.sdc", CLOCK_PORTS=" ".join(ports),
-                       VIEWS=" ".join(views))
+                       VIEWS=" ".join(views), CROSS=" ".join(cross))
     try:
         run = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", script.name],
                              env=environment, capture_output=True, text=True, timeout=1800)
@@ -174,6 +191,33 @@ def measure(database, spef, global_route, level, mode, corner, ports, views):
     return [values[port] for port in ports]
 
 
+def cross_row(values, mode, corner, cross):
+    """[mode, corner, four slacks, lag, lead, {path: endpoint}]; '-' where no path crosses. In func
+    mode every one of the four must exist."""
+    first, second = cross
+    slack = {}
+    ends = {}
+    for source, sink in ((first, second), (second, first)):
+        for side, check in (("max", "setup"), ("min", "hold")):
+            key = f"cross_{source}_{sink}_{side}"
+            label = f"{check} {source}>{sink}"
+            if key + "_pin" not in values:
+                raise SystemExit(f"clock report: no answer for {label} at {mode} {corner}")
+            if key in values:
+                slack[label] = values[key]
+                ends[label] = values[key + "_pin"]
+            elif mode == "func":
+                raise SystemExit(f"clock report: no {label} path at func {corner}")
+    def least(*labels):
+        found = [slack[label] for label in labels if label in slack]
+        return min(found) if found else "-"
+    return [mode, corner,
+            slack.get(f"setup {first}>{second}", "-"), slack.get(f"hold {first}>{second}", "-"),
+            slack.get(f"setup {second}>{first}", "-"), slack.get(f"hold {second}>{first}", "-"),
+            least(f"setup {second}>{first}", f"hold {first}>{second}"),
+            least(f"setup {first}>{second}", f"hold {second}>{first}"), ends]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("database")
@@ -187,6 +231,8 @@ def main():
     parser.add_argument("--views", default="",
                         help="Liberty views of hardened blocks, CORNER standing for the corner")
     parser.add_argument("--lead-target", help="file of lines 'CORNER PS': the macro lead wanted")
+    parser.add_argument("--cross", default="",
+                        help="two clocks: worst slack between them each way, and the skew allowed between their pins")
     parser.add_argument("--output")
     parser.add_argument("--insertion", help="file for the func mode's insertion delay of the first port, one corner a line")
     arguments = parser.parse_args()
@@ -200,13 +246,19 @@ def main():
         columns.insert(columns.index(("macro_lead_max", "macro lead max", "{:.1f}")) + 1,
                        ("lead_target", "lead target", "{:.1f}"))
 
+    cross = arguments.cross.split()
+    if cross and len(cross) != 2:
+        raise SystemExit(f"--cross takes two clocks, read {arguments.cross!r}")
+    cross_rows = []
     rows = []
     hold_buffers = 0
     tree_cells = {}
     for mode in arguments.modes.split():
         for corner in arguments.corners.split():
             results = measure(arguments.database, arguments.spef, arguments.global_route, arguments.level, mode,
-                              corner, ports, arguments.views.split())
+                              corner, ports, arguments.views.split(), cross)
+            if cross:
+                cross_rows.append(cross_row(results[0], mode, corner, cross))
             for port, values in zip(ports, results):
                 values.update(mode=mode, corner=corner, port=port)
                 if corner in targets and "macro_lead_min" in values:
@@ -231,6 +283,21 @@ def main():
     for row in rows:
         where = f"{row['mode']} {row['corner']}" + (f" {row['port']}" if len(ports) > 1 else "")
         lines.append(f"largest tree slew at {where}: {row.get('slew_tree_pin', '-')}")
+    if cross:
+        first, second = cross
+        lines += ["# worst slack between the clocks (setup, hold), and how far the second clock's pin may",
+                  f"# lag or lead the first's before one of them fails: lag = min(setup {second}>{first}, "
+                  f"hold {first}>{second}),",
+                  f"# lead = min(setup {first}>{second}, hold {second}>{first}); '-' where no path crosses"]
+        header = ["mode", "corner", f"setup {first}>{second}", f"hold {first}>{second}",
+                  f"setup {second}>{first}", f"hold {second}>{first}", f"{second} may lag", f"{second} may lead"]
+        table = [[cell if isinstance(cell, str) else f"{cell:.1f}" for cell in row[:8]] for row in cross_rows]
+        widths = [max(len(cell) for cell in column) for column in zip(header, *table)]
+        for cells in [header] + table:
+            lines.append("  ".join(cell.rjust(width) for cell, width in zip(cells, widths)))
+        for row in cross_rows:
+            for key, pin in row[8].items():
+                lines.append(f"worst {key} at {row[0]} {row[1]}: {pin}")
     cells = ", ".join(f"{port} {count:.0f}" for port, count in tree_cells.items())
     lines.append(f"clock tree cells {cells}, hold buffers {hold_buffers:.0f}")
     text = "\n".join(lines) + "\n"
