@@ -68,11 +68,14 @@ stage_env = LEVEL=$1 SDC_FILE=constraints/$1_func.sdc EXTRA_VIEWS="$($1_VIEWS)" 
 stage_hooks = $(or $($1_hooks_$2),$(hooks_$2))
 
 # $(call stage_hash,LEVEL,NAME,FILES,TEXT)
+# Each make writes its own temporary file (the shell's process number), so
+# that two makes in one build folder do not remove each other's: with a shared
+# name, one make's check found the file gone, failed, and the stage's hash was
+# deleted, so that both makes built the engine again from its floorplan.
 define stage_hash
 @mkdir -p build/$1/hash
-@{ sha256sum $3; echo '$4 $(TOOLS)'; } > build/$1/hash/$2.new
-@if cmp -s build/$1/hash/$2.new build/$1/hash/$2; then rm build/$1/hash/$2.new; \
-    else mv build/$1/hash/$2.new build/$1/hash/$2; fi
+@new=build/$1/hash/$2.new.$$$$; { sha256sum $3; echo '$4 $(TOOLS)'; } > $$new; \
+    if cmp -s $$new build/$1/hash/$2; then rm $$new; else mv $$new build/$1/hash/$2; fi
 endef
 
 # $(call run_stage,LEVEL,NAME,COMMAND)

@@ -51,14 +51,16 @@ build/$1/rerouted.gds build/$1/rerouted.spef build/$1/rerouted.v build/$1/rerout
 # A level that sets LEVEL_VT_MARKERS has the nets of the second round's
 # router markers routed again in this stage (ECO_VT_MARKERS). The nets
 # routed again can change a level's views, which the level above reads.
+# A level that sets LEVEL_VT_SCRIPT runs the stage through that script
+# (flow/eco_vt_access.tcl: a retry for pins without an access point).
 build/$1/hash/final: FORCE $3
-	$$(call stage_hash,$1,final,flow/eco_vt.tcl flow/vt.tcl flow/write_routed.tcl $$(call common_inputs,$1) $3,$(if \
-	    $($1_VT_MARKERS),ECO_VT_MARKERS=1))
+	$$(call stage_hash,$1,final,flow/eco_vt.tcl flow/vt.tcl flow/write_routed.tcl $$(call common_inputs,$1) $3 \
+	    $($1_VT_SCRIPT),$(if $($1_VT_MARKERS),ECO_VT_MARKERS=1))
 
 build/$1/final.odb: build/$1/rerouted.odb build/$1/hash/final
 	@rm -f $$@ build/$1/final.gds
 	$$(call run_stage,$1,eco_vt,env $2 ECO_INPUT=rerouted ECO_OUTPUT=final ECO_VT_MARKERS=$(if $($1_VT_MARKERS),1,0) \
-	    $(OPENROAD) flow/eco_vt.tcl)
+	    $(OPENROAD) $(or $($1_VT_SCRIPT),flow/eco_vt.tcl))
 
 build/$1/final.gds build/$1/final.spef build/$1/final.v build/$1/final.def: build/$1/final.odb
 endef
@@ -128,6 +130,8 @@ $(eval $(call top_route_rules,9_cts,8_dpl.odb,$(ENGINE_INSERTION)))
 $(eval $(call top_route_rules,10_grt,9_cts.odb))
 $(eval $(call top_route_rules,11_route,10_grt.odb,flow/detail_route.tcl))
 pucch_top_VT_MARKERS := 1
+# DRT-1231 on an untouched net stopped the stage's route once
+pucch_top_VT_SCRIPT := flow/eco_vt_access.tcl
 $(eval $(call finish_rules,pucch_top,$(top_route_env),$(sort $(top_route_view_files) $(ENGINE_GDS))))
 
 # insertion delay, skew, clock-pin slew and the engines' lead, one session a

@@ -207,7 +207,7 @@ detailed placement 10. Then, in ``make signoff``: clock 271, global route
   -387.3 ps on 109 endpoints and 36 markers (:doc:`top_rounds`).
 
 The second round was starting when this record was written, and the
-session's end stops it. The the threshold-voltage stage, the ECO top, the top's two
+session's end stops it. The threshold-voltage stage, the ECO top, the top's two
 sign-off runs, flat timing before and after the ECO, the scan shift
 simulations and the passing-bus count on the routed netlists, and both IR
 splits have not run yet in this build. The four-state reset check passed
