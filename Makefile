@@ -69,9 +69,7 @@ stage_hooks = $(or $($1_hooks_$2),$(hooks_$2))
 
 # $(call stage_hash,LEVEL,NAME,FILES,TEXT)
 # Each make writes its own temporary file (the shell's process number), so
-# that two makes in one build folder do not remove each other's: with a shared
-# name, one make's check found the file gone, failed, and the stage's hash was
-# deleted, so that both makes built the engine again from its floorplan.
+# that two makes in one build folder do not remove each other's.
 define stage_hash
 @mkdir -p build/$1/hash
 @new=build/$1/hash/$2.new.$$$$; { sha256sum $3; echo '$4 $(TOOLS)'; } > $$new; \

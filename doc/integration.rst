@@ -57,10 +57,69 @@ them are timed as synchronous and there is no synchronizer. Both resets
 are synchronous and must be held for their minimum lengths
 (:doc:`interface`, Resets).
 
-Port budgets count from the mean clock arrival at the port registers. The
-next level up must therefore drive ``clk`` into the detector early by the
-detector's insertion delay at each corner, which is stated here once the
-top's clock tree is built.
+Port budgets count from the mean clock arrival at the registers of each
+clock, the port registers among them. The next level up must therefore
+drive ``clk`` and ``s_axi_aclk`` into the detector early by the detector's
+insertion delay at each corner. On the routed final top (extracted
+parasitics, one corner loaded at a time, ``scripts/clock_report.py``, run
+``runs/make_signoff.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Corner
+     - ``clk`` insertion (ps)
+     - ``s_axi_aclk`` insertion (ps)
+     - ``clk`` registers, earliest to latest (ps)
+   * - SS
+     - 905.9
+     - 876.5
+     - 876.4 to 928.6
+   * - TT
+     - 662.1
+     - 622.0
+     - 640.2 to 678.5
+   * - FF
+     - 520.4
+     - 474.9
+     - 503.1 to 534.7
+
+The insertion is the mean arrival over the top's own registers of the clock
+(3,725 on ``clk``, 90 on ``s_axi_aclk``). The engines' ``clk`` pins are
+reached 425.8 to 440.1 ps before that mean at SS, against the engine's own
+insertion of 461.7 ps, so the engines' registers are clocked 21.6 to
+35.9 ps after the top's. The ECO top keeps the final top's cells, wires
+and clock tree, so these figures stand for it too.
+
+The two pins may be skewed against each other only as far as the paths
+between the clocks allow. The worst slack of those paths, in the functional
+mode, bounds it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Corner
+     - ``s_axi_aclk`` may arrive later than ``clk`` by (ps)
+     - ``s_axi_aclk`` may arrive earlier than ``clk`` by (ps)
+   * - SS
+     - 67.6
+     - 103.7
+   * - TT
+     - 59.7
+     - 41.6
+   * - FF
+     - 55.9
+     - 7.3
+
+A later ``s_axi_aclk`` eats the hold slack of ``clk`` to ``axi_clk`` paths
+(into the AXI read data registers) and an earlier one that of ``axi_clk``
+to ``clk`` paths (into the configuration registers, 7.3 ps at FF). The pins
+must therefore arrive within 55.9 ps late to 7.3 ps early of each other at
+every corner, with the detector's insertion above taken out by the next
+level's tree. The margin for an early ``s_axi_aclk`` is small: a tree that
+cannot hold it should balance ``s_axi_aclk`` late rather than early.
 
 Port budgets
 ------------

@@ -206,9 +206,103 @@ detailed placement 10. Then, in ``make signoff``: clock 271, global route
   route ends after 15 passes. The earlier build's first round gave
   -387.3 ps on 109 endpoints and 36 markers (:doc:`top_rounds`).
 
-The second round was starting when this record was written, and the
-session's end stops it. The threshold-voltage stage, the ECO top, the top's two
-sign-off runs, flat timing before and after the ECO, the scan shift
-simulations and the passing-bus count on the routed netlists, and both IR
-splits have not run yet in this build. The four-state reset check passed
-on the frozen RTL and on the patched RTL (both steps of ``make signoff``).
+The first ``make signoff`` run ended with the session before the second
+round finished. A second run (``make signoff THREADS=8 SIGNOFF_JOBS=6``,
+commit 31a9f59, same stage files) found every stage up to date and went on:
+
+* Engine sign-off step again: **SIGNOFF PASS pucch_engine: 29 passed**
+  (mutants end at 1,786 s).
+* ECO engine sign-off step: **SIGNOFF OPEN pucch_engine_eco: 29 passed;
+  open: slack** (-10.9 ps at SS, under its pending row).
+* Second repair round of the top (5,192 s): repaired on placement
+  estimates to +10.2 ps at SS; once every signal net was routed again and
+  extracted, -314.9 ps at SS (50 endpoints), +46.1 ps at FF, hold +9.9 ps
+  at SS and +2.7 ps at FF, 1 router marker.
+* Threshold-voltage stage of the top: swaps took setup to -231.4 ps at SS;
+  its detailed route of the marker's net then stopped with DRT-1231 ("Pin
+  u_dispatch/word_count\[2\]_reg/SI does not have access point") on a net
+  that neither stage had touched, and ``make signoff`` ended with every top
+  step not run.
+
+``flow/eco_vt_access.tcl`` (commit after 31a9f59) runs the top's stage with
+a retry: the pin's net loses its wires and the route runs again. The stage
+then ended with 0 router markers (1,034 s), setup -231.4 ps at SS (19
+endpoints, -979.0 ps in all), +74.7 ps at FF, hold +9.9 ps at SS and +2.7 ps
+at FF. The ECO top followed (80 s).
+
+The worst path runs from ``u_report_stage_1/up_full_reg`` through a
+``NAND3x2`` that drives a long wire (32.8 fF, 338 ps of slew, 389 ps) into
+``u_report_stage_2/up_entry[49]_reg``, with 120 ps of clock skew between
+the two report stages. The second round repaired on placement estimates
+and then routed every signal net again, which took such nets elsewhere;
+the earlier build's second round had ended at -34.7 ps.
+
+Two makes were then started side by side in one build folder, one for the
+top's sign-off runs and one for its clock reports and flat timing. Both
+computed the engine's floorplan hash through the same temporary file, one
+found it gone, the hash was deleted, and both rebuilt the engine from its
+floorplan into the same folder. They were stopped after about 1 h 50 min,
+before either reached the engine's threshold-voltage stage, so the final
+engine, its views and the ECO engine that the top was built on stand
+unchanged; the engine's intermediate databases from the floorplan to the
+detailed route are from the rebuild. ``stage_hash`` now writes a temporary
+file of each make's own. The remaining steps were run by the commands
+that their make steps run, with the exit status recorded by hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Command
+     - Result
+   * - signoff-top-eco
+     - ``signoff run -j 6 signoff/pucch_top_eco.toml``
+     - see below
+   * - flat-timing-eco
+     - ``scripts/flat_timing.py`` on the ECO netlists and SPEF, 4 threads
+     - exit 1, FLAT TIMING FAIL
+   * - scan-shift-eco
+     - ``scripts/scan_shift.py`` on the ECO engine and the ECO top
+     - exit 0, SCAN SHIFT PASS
+   * - pass-bus-eco, pass-bus-final
+     - ``scripts/pass_bus_check.py``
+     - exit 0, 512 of 512 bits and the valid through exactly 3 registers
+   * - top clock report
+     - ``scripts/clock_report.py`` with ``--cross "clk axi_clk"``
+     - exit 0
+   * - signoff-top, flat-timing, scan-shift-final, ir-split, ir-split-eco
+     - not run in this build
+     - open
+
+Flat timing of the ECO top with the ECO engine in every slot (seconds per
+corner and mode 363 to 486):
+
+.. code-block:: text
+
+   corner mode      setup       TNS     hold       TNS  time s
+   slow   func     -231.4   -2447.2      6.1       0.0     363
+   slow   shift     694.1       0.0      6.1       0.0     427
+   fast   func       74.7       0.0      1.9       0.0     486
+   fast   shift    1271.2       0.0      1.9       0.0     485
+
+Besides the top's own path, engine ports miss setup at SS: ``rst_n`` (to
+-40.7 ps), ``scan_in`` and ``scan_out`` (to -133.2 ps, scan wires that the
+functional mode times through the cells) and ``u_engine_2``'s RE inputs
+(to -189.1 ps). Hold is met flat at both corners.
+
+Clock report of the routed final top (``build/pucch_top/clock_report.txt``):
+``clk`` insertion 905.9, 662.1 and 520.4 ps at SS, TT and FF, skew 52.2,
+38.3 and 31.7 ps; ``s_axi_aclk`` 876.5, 622.0 and 474.9 ps. Skew allowed
+between the two pins, from the worst slack between the clocks in func:
+``s_axi_aclk`` later by 67.6, 59.7 and 55.9 ps, earlier by 103.7, 41.6 and
+7.3 ps (SS, TT, FF). These go into the integration notes.
+
+The four-state reset check passed on the frozen RTL and on the patched RTL
+in both ``make signoff`` runs.
+
+An extra repair round on the ECO engine's extraction (``flow/eco.tcl``
+with ECO_INPUT=eco_routed and then =eco, ECO_ROUND=4, in a scratch folder,
+not committed) stopped with signal 11 inside ``repair_timing`` at its
+first move, both times: in ``GlobalRouter::addDirtyNet`` from a
+threshold-voltage swap, and in ``GlobalRouter::getPinGridPositions`` from
+a rebuffer. The ECO engine's -10.9 ps stays open.

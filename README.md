@@ -30,11 +30,11 @@ typical-only views.
 
 | Target | Specification | Measured | Where |
 | --- | --- | --- | --- |
-| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | engine met: +0.6 ps at SS (`make signoff` from an empty build folder, SIGNOFF PASS; +9.5 ps in the earlier build); its saturation ECO not met: -10.9 ps at SS on 9 endpoints (SIGNOFF FAIL on slack alone; +4.0 ps and SIGNOFF PASS on the earlier build's engine); top not met: the final top on the current engine's views -34.7 ps at SS on 5 port and register endpoints and -38.5 ps on the output `scan_out[19]`, met at TT (+62.2 ps) and FF (+117.5 ps) (full sign-off run); flat -194.6 ps at SS, `scan_in[1]` into an engine's first scan flop in the functional mode (all on extracted parasitics) | `runs/make_signoff.rst`, `runs/engine_booth_digits.rst`, `runs/top_rounds.rst` |
+| core clock | 1228.8 MHz (813.8 ps) at SS, 0.63 V, 100 C | engine met: +0.6 ps at SS (`make signoff` from an empty build folder, SIGNOFF PASS; +9.5 ps in the earlier build); its saturation ECO not met: -10.9 ps at SS on 9 endpoints (SIGNOFF FAIL on slack alone; +4.0 ps and SIGNOFF PASS on the earlier build's engine); top not met: the rebuilt final top -231.4 ps at SS on 19 endpoints (stage log), and the ECO top -231.4 ps at SS on 13 endpoints, -85.6 ps on the output `scan_out[18]` and -34.4 ps at TT, met at FF (full sign-off run), a report-stage path over a long unbuffered wire; flat on the ECO design -231.4 ps at SS, met at FF (all on extracted parasitics) | `runs/make_signoff.rst`, `runs/engine_booth_digits.rst`, `runs/top_rounds.rst` |
 | register clock | 614.4 MHz, `clk` divided by two, synchronous | constrained as a generated clock; timed at top placement | `constraints/` |
 | scan shift | 200 MHz | shift-mode SDC at 5 ns at both levels, its setup met at SS and FF in sign-off and flat; chains flushed in simulation on the final engine's and the final top's netlists (`make scan-shift-final`) | `constraints/`, `make scan-shift`, `runs/engine_booth_digits.rst`, `runs/top_rounds.rst` |
 | uncertainty | 25 ps setup, 8 ps hold | in every SDC | `constraints/` |
-| hold at SS and FF | met | engine +22.1 ps at SS and +8.2 ps at FF, its ECO +23.1 and +8.4 ps (`make signoff`); final top +10.0 ps at SS and +4.6 ps at FF (full sign-off run); flat +1.4 ps at SS and -6.7 ps at FF (engine report outputs into the report stage) | `runs/make_signoff.rst`, `runs/engine_booth_digits.rst`, `runs/top_rounds.rst` |
+| hold at SS and FF | met | engine +22.1 ps at SS and +8.2 ps at FF, its ECO +23.1 and +8.4 ps (`make signoff`); ECO top met at every corner (full sign-off run); flat on the ECO design +6.1 ps at SS and +1.9 ps at FF | `runs/make_signoff.rst`, `runs/engine_booth_digits.rst`, `runs/top_rounds.rst` |
 | detections per slot | 3,072 at least | 3,201 | bench `workload` |
 | PRB interval | 1,600 cycles at most | 1,537 | bench `workload` |
 | report latency | 2,560 cycles at most | 1,985 | bench `workload` |
@@ -49,33 +49,38 @@ typical-only views.
 | engine size | about 26,000 cells (bar 78,000) | 76,543 synthesized (75,226 logic cells by the size check), 85,897 final (`make signoff`) | `runs/make_signoff.rst`, `runs/engine_booth_digits.rst` |
 | top size | about 14,000 cells (bar 42,000) | 12,087 synthesized, 21,339 final | `runs/top_placement.rst`, `runs/top_rounds.rst` |
 | saturation ECO | at most 3% of engine cells | on the engine of `make signoff` the round adds 843 cells of 85,903 (0.98%), resizes 3 and swaps 3, and its threshold-voltage stage swaps 24 more; hold met, setup -10.9 ps at SS, no router marker, SIGNOFF FAIL on slack alone; on the earlier build's engine 840 cells, setup and hold met, SIGNOFF PASS | `runs/make_signoff.rst`, `runs/engine_booth_digits.rst`, `runs/eco_saturation.rst` |
-| sign-off | SIGNOFF PASS at both levels and flat | engine SIGNOFF PASS (29 checks, `make signoff` from an empty build folder); its ECO SIGNOFF FAIL on slack alone (29 checks pass), open under its pending row; in the earlier build, engine and ECO SIGNOFF PASS; the final top is not signed off: SIGNOFF OPEN, 27 checks pass, drc and lvs among them, and slack and electrical are open; the ECO top misses as the final top does; flat timing fails | `runs/make_signoff.rst`, `runs/engine_booth_digits.rst`, `runs/top_rounds.rst`, `signoff/pending` |
+| sign-off | SIGNOFF PASS at both levels and flat | engine SIGNOFF PASS (29 checks, `make signoff`); ECO engine SIGNOFF OPEN on slack alone (29 checks pass); ECO top: see `runs/make_signoff.rst`, slack and electrical open; flat timing of the ECO design fails on setup at SS; the rebuilt final top has had no sign-off run | `runs/make_signoff.rst`, `runs/engine_booth_digits.rst`, `runs/top_rounds.rst`, `signoff/pending` |
 
 ## Status
 
 The design is **not signed off**. The delivered design is the saturation
 ECO: the ECO engine in all eight places of the ECO top. `make signoff`
-judges it, and its first run from an empty build folder (commits 6d4a5cf
-and 5ede642, `runs/make_signoff.rst`) has not ended: the engine and the ECO engine are
-built and through their sign-off runs, and the top is through its first
-repair round (-149.8 ps at SS on 112 endpoints, hold met). So two builds give the figures here:
+judges it. Its runs from an empty build folder (commits 6d4a5cf to the
+current one, `runs/make_signoff.rst`) gave:
 
-* `make signoff` from an empty build folder, flow files unchanged since
-  commit 8b2505b: the engine **SIGNOFF PASS** (29 checks, setup +0.6 ps at
-  SS); the ECO engine SIGNOFF FAIL on slack alone, -10.9 ps at SS, with
-  the other 29 checks passing, and open under its pending row; the top
-  routed and through its first repair round; the reset check on the frozen and the
-  patched RTL passes. The ECO top, the top's two sign-off runs, flat
-  timing before and after the ECO, the scan shift simulations and
-  passing-bus counts on the routed netlists and both IR splits have not
-  run in this build yet.
-* the earlier build, whose folder is gone: the engine of the RTL of
-  commit 25b1cc7 with the flow of commit b0d6522
-  (`runs/engine_booth_digits.rst`), SIGNOFF PASS, and its ECO, SIGNOFF
-  PASS; the final top on that engine's views through both repair rounds
-  and the threshold-voltage stage (flow of commit 8b2505b,
-  `runs/top_rounds.rst`), and the ECO top (`make eco-top`, judged without
-  drc, coverage and mutants). All top figures below are from that build.
+* engine: **SIGNOFF PASS** (29 checks, setup +0.6 ps at SS, hold +8.2 ps at
+  FF), twice;
+* ECO engine: **SIGNOFF OPEN** on slack alone, -10.9 ps at SS on 9
+  endpoints, with the other 29 checks passing;
+* final top, rebuilt: routed, both repair rounds and the threshold-voltage
+  stage with no router marker, setup -231.4 ps at SS (stage log). The
+  second round made it worse (-149.8 to -314.9 ps) by routing every signal
+  net again after repairing on placement estimates. Its own sign-off run,
+  flat timing, scan shift simulation and IR split have not run in this
+  build;
+* ECO top: full `signoff run` by the command of its make step (see the
+  run record for the verdict): slack and electrical open, hold met;
+* flat timing of the ECO design: -231.4 ps at SS, hold met at both corners
+  (FLAT TIMING FAIL);
+* scan shift on the ECO netlists, passing-bus count on the final and ECO
+  tops, reset check on the frozen and patched RTL: pass.
+
+The top's threshold-voltage stage stopped in one `make signoff` run with
+DRT-1231 on a net that no stage touched; the stage now routes such a net
+again. Two makes side by side in one build folder then rebuilt the engine
+(a hash race, fixed), so the last top steps ran by their commands and not
+in one make run. The earlier build's figures (final top -34.7 ps at SS,
+SIGNOFF OPEN, `runs/top_rounds.rst`) are not reproduced by this build.
 
 What is closed:
 
@@ -95,12 +100,13 @@ What is closed:
   signoff`: setup +0.6 ps at SS, hold +8.2 ps at FF, SLVT 25.8%;
   **SIGNOFF PASS**, every check (drc, lvs, equiv, rtl, gatesim, bench,
   coverage, mutants, ir, clocks, electrical and the rest);
-* the final top: routed with no router marker; its full `signoff run` is
-  SIGNOFF OPEN and passes 27 checks, among them drc, lvs, routing, clocks (port registers
-  26.1 ps from the mean, window 40.7 ps), ir, equiv, gatesim, bench,
-  coverage and mutants; hold is met at every corner;
-* the ECO top on the ECO engine's views and layout: lvs, frozen, equiv and
-  levels pass (sign-off run without drc, coverage and mutants);
+* the rebuilt top: routed to GDS with no router marker, and the ECO top's
+  full `signoff run` passes drc, lvs, routing, clocks, ir, equiv,
+  frozen, gatesim, bench, coverage and mutants among its checks (run
+  record); hold is met at every corner;
+* integration notes: the routed insertion delay of `clk` and
+  `s_axi_aclk` per corner and the skew allowed between the two pins
+  (`scripts/clock_report.py --cross`);
 * the project's own checks, each seen to fail once on a broken input:
   scan shift simulation (passes on the final engine, the ECO engine and
   the final top), four-state reset check in Icarus, passing-bus register
@@ -114,24 +120,20 @@ What is open, each with its figure in `signoff/pending`:
   long wire; the ECO round met setup on placement estimates (+11.1 ps)
   and its route did not. Its 843 cells (0.98%), hold, frozen placement,
   equiv, drc and lvs pass;
-* the rest of `make signoff`'s run (above), and with it the delivered
-  design's top, flat timing and own checks;
-* the final top's setup at SS: five endpoints miss by up to 34.7 ps and
-  the output `scan_out[19]` by 38.5 ps, all on paths from or to ports
-  (`re_valid`, `rpt_ready`, two `scan_in` wires into the engines, and an
-  output buffer far from its pin) but one report-stage register path;
-  setup is met at TT and FF;
-* the final top's slew: 49 pins over 0.32 ns at SS (18 at TT, 17 at FF),
-  worst 0.606 ns, on long port and passing-bus wires. The second repair
-  round saw these nets on placement estimates, and its route of every
-  signal net took them elsewhere. Repairs on the final database that
-  reroute only the changed nets were tried and failed in the router
-  (`runs/top_rounds.rst`);
-* flat timing: -194.6 ps setup at SS in the functional mode, `scan_in[1]`
-  into an engine's first scan flop over an unbuffered wire (887.6 ps of
-  slew at the engine pin), and -6.7 ps of hold at FF on engine report
-  outputs into the report stage;
-* the ECO top misses slack and slew as the final top does;
+* the top's setup at SS, final and ECO alike: -231.4 ps on
+  `u_report_stage_1/up_full_reg` into `u_report_stage_2` over a long
+  unbuffered wire, with 120 ps of clock skew between the report stages,
+  and port paths (`scan_in[32]` -137.3 ps, RE data into the engines
+  -113.3 ps, `scan_out[18]` -85.6 ps); -34.4 ps at TT; met at FF;
+* the top's slew: 50 pins over 0.32 ns at SS (19 at TT, 13 at FF), worst
+  0.623 ns, on long wires that the second repair round routed again after
+  repairing them on placement estimates;
+* flat timing of the ECO design: -231.4 ps at SS in func, the top's path
+  above and engine ports (`rst_n` to -40.7 ps, scan wires to -133.2 ps,
+  `u_engine_2`'s RE inputs to -189.1 ps); hold met flat;
+* steps of `make signoff` not run in this build: the final top's sign-off
+  run, flat timing before the ECO, scan shift on the final netlists and
+  both IR splits;
 * the engine is about three times the planned size, so its outline is
   172.8 um square rather than 140 um, and the top 751.68 x 375.84 um
   rather than 620 x 310 um.
