@@ -257,7 +257,7 @@ that their make steps run, with the exit status recorded by hand:
      - Result
    * - signoff-top-eco
      - ``signoff run -j 6 signoff/pucch_top_eco.toml``
-     - see below
+     - running in drc when this was written (below)
    * - flat-timing-eco
      - ``scripts/flat_timing.py`` on the ECO netlists and SPEF, 4 threads
      - exit 1, FLAT TIMING FAIL
@@ -306,3 +306,53 @@ not committed) stopped with signal 11 inside ``repair_timing`` at its
 first move, both times: in ``GlobalRouter::addDirtyNet`` from a
 threshold-voltage swap, and in ``GlobalRouter::getPinGridPositions`` from
 a rebuffer. The ECO engine's -10.9 ps stays open.
+
+The ECO top's sign-off run (started 02:59 by the clock of the run's
+machine) had these lines when this record was written; its drc check,
+and the levels, goals and record checks after it, had not ended:
+
+.. code-block:: text
+
+   signoff 1.6d: pucch_top_eco (block, asap7); logs in /var/cache/pucch/build/signoff/pucch_top_eco
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 37 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 69 s
+   PASS  equiv        6 of 6 items passed, 77 s
+   PASS  design       14 of 14 items passed, 98 s
+   PASS  placement    4 of 4 items passed, 109 s
+   PASS  frozen       6 of 6 items passed, 127 s
+   PASS  crossings    5 of 5 items passed, 134 s
+   PASS  parasitics   3 of 3 items passed, 179 s
+   OPEN  electrical   7 of 13 items passed, 179 s
+   OPEN  slack        27 of 30 items passed, 180 s
+   PASS  corners      11 of 11 items passed, 181 s
+   PASS  grid         7 of 7 items passed, 224 s
+   PASS  bench        16 of 16 items passed, 453 s
+   PASS  exceptions   3 of 3 items passed, 578 s
+   PASS  clocks       16 of 16 items passed, 583 s
+   PASS  constrained  19 of 19 items passed, 598 s
+   PASS  sdc          21 of 21 items passed, 608 s
+   PASS  macros       7 of 7 items passed, 646 s
+   PASS  coverage     3 of 3 items passed, 680 s
+   PASS  gatesim      24 of 24 items passed, 693 s
+   PASS  routing      5 of 5 items passed, 697 s
+   PASS  power        4 of 4 items passed, 710 s
+   PASS  mutants      2 of 2 items passed, 743 s
+   PASS  rtl          6 of 6 items passed, 918 s
+   PASS  ir           2 of 2 items passed, 1076 s
+   PASS  lvs          7 of 7 items passed, 1157 s
+
+Its open items, against the pending rows of the ECO top:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.2314 ns, u_report_stage_1/up_full_reg/QN to u_report_stage_2/up_entry[49]_reg/D; 13 of 8968 endpoints miss, by 0.757 ns in all
+   fail output_setup/func/SS: -0.085581 ns, u_engine_4/scan_out[2] to scan_out[18]; 5 of 653 endpoints miss, by 0.2245 ns in all
+   fail setup/func/TT: -0.034409 ns, u_report_stage_1/up_full_reg/QN to u_report_stage_2/up_entry[49]_reg/D; 1 of 8968 endpoints miss
+   fail slew/func/SS: 50 pins over; worst u_re_stage_2/_301_/A 0.6229 ns (at most 0.32)
+   fail slew/func/TT: 19 pins over; worst u_re_stage_2/_301_/A 0.5873 ns (at most 0.32)
+   fail slew/func/FF: 13 pins over; worst u_re_stage_2/_301_/A 0.5681 ns (at most 0.32)
+
+The layout picture of the ECO top is ``runs/pictures/pucch_top_eco_routed.png``.

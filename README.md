@@ -49,7 +49,7 @@ typical-only views.
 | engine size | about 26,000 cells (bar 78,000) | 76,543 synthesized (75,226 logic cells by the size check), 85,897 final (`make signoff`) | `runs/make_signoff.rst`, `runs/engine_booth_digits.rst` |
 | top size | about 14,000 cells (bar 42,000) | 12,087 synthesized, 21,339 final | `runs/top_placement.rst`, `runs/top_rounds.rst` |
 | saturation ECO | at most 3% of engine cells | on the engine of `make signoff` the round adds 843 cells of 85,903 (0.98%), resizes 3 and swaps 3, and its threshold-voltage stage swaps 24 more; hold met, setup -10.9 ps at SS, no router marker, SIGNOFF FAIL on slack alone; on the earlier build's engine 840 cells, setup and hold met, SIGNOFF PASS | `runs/make_signoff.rst`, `runs/engine_booth_digits.rst`, `runs/eco_saturation.rst` |
-| sign-off | SIGNOFF PASS at both levels and flat | engine SIGNOFF PASS (29 checks, `make signoff`); ECO engine SIGNOFF OPEN on slack alone (29 checks pass); ECO top: see `runs/make_signoff.rst`, slack and electrical open; flat timing of the ECO design fails on setup at SS; the rebuilt final top has had no sign-off run | `runs/make_signoff.rst`, `runs/engine_booth_digits.rst`, `runs/top_rounds.rst`, `signoff/pending` |
+| sign-off | SIGNOFF PASS at both levels and flat | engine SIGNOFF PASS (29 checks, `make signoff`); ECO engine SIGNOFF OPEN on slack alone (29 checks pass); ECO top: slack and electrical open, drc not ended at this record, the other checks pass; flat timing of the ECO design fails on setup at SS; the rebuilt final top has had no sign-off run | `runs/make_signoff.rst`, `runs/engine_booth_digits.rst`, `runs/top_rounds.rst`, `signoff/pending` |
 
 ## Status
 
@@ -68,8 +68,10 @@ current one, `runs/make_signoff.rst`) gave:
   net again after repairing on placement estimates. Its own sign-off run,
   flat timing, scan shift simulation and IR split have not run in this
   build;
-* ECO top: full `signoff run` by the command of its make step (see the
-  run record for the verdict): slack and electrical open, hold met;
+* ECO top: full `signoff run` by the command of its make step: every
+  check that had ended passes but slack and electrical (open), hold met;
+  its drc check was still running when this was written, so it has no
+  verdict here;
 * flat timing of the ECO design: -231.4 ps at SS, hold met at both corners
   (FLAT TIMING FAIL);
 * scan shift on the ECO netlists, passing-bus count on the final and ECO
@@ -100,10 +102,11 @@ What is closed:
   signoff`: setup +0.6 ps at SS, hold +8.2 ps at FF, SLVT 25.8%;
   **SIGNOFF PASS**, every check (drc, lvs, equiv, rtl, gatesim, bench,
   coverage, mutants, ir, clocks, electrical and the rest);
-* the rebuilt top: routed to GDS with no router marker, and the ECO top's
-  full `signoff run` passes drc, lvs, routing, clocks, ir, equiv,
-  frozen, gatesim, bench, coverage and mutants among its checks (run
-  record); hold is met at every corner;
+* the rebuilt top: routed to GDS with no router marker. The ECO top's
+  full `signoff run` passes lvs, routing, clocks, ir, equiv, frozen,
+  gatesim, bench, coverage, mutants and 15 more checks, with slack and
+  electrical open; its drc check had not ended when these figures were
+  written (run record); hold is met at every corner;
 * integration notes: the routed insertion delay of `clk` and
   `s_axi_aclk` per corner and the skew allowed between the two pins
   (`scripts/clock_report.py --cross`);
