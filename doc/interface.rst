@@ -319,8 +319,10 @@ at 0 for any time. Every PRB that the dispatcher opens, and that no
 in the order of their PRBs. Reports of different engines may leave in any
 order. With ``rpt_ready`` held at 1 from a PRB's descriptor to its report,
 the report leaves within 2,233 cycles after the PRB's last word is taken
-at the port (:doc:`spec`, credit lead, and 7 cycles of RE broadcast),
-whatever the reports of other engines on the chain.
+at the port (for a truncated PRB, after the early descriptor that ends it
+plus one cycle for each zero RE of its padding), whatever the reports of
+other engines on the chain (:doc:`spec`, credit lead, and 7 cycles of RE
+broadcast).
 
 .. list-table::
    :header-rows: 1
