@@ -361,6 +361,26 @@ is an estimate. The commit is the one whose files reproduce the run.
      - 0 router markers; drc passes
      - 11,064.8
      - 86,740
+   * - :doc:`make_signoff` (top)
+     - 97a2ef8
+     - final; full sign-off run
+     - -231.4
+     - -754.4
+     - +1.7
+     - n/a
+     - 0 router markers; drc passes
+     - 3,079.7
+     - 21,020
+   * - :doc:`make_signoff` (ECO top)
+     - 97a2ef8
+     - ECO; full sign-off run
+     - -231.4
+     - -757.0
+     - +1.7
+     - n/a
+     - 0 router markers; drc passes
+     - 3,079.7
+     - 21,020
 
 In the placement rows, hold is before the clock tree and before any hold
 repair, and overflow and DRC are not run. The routed
@@ -398,4 +418,6 @@ route and the standard cells without fill and taps.
 The rows of :doc:`make_signoff` are the sign-off runs of the build that
 ``make signoff`` made from an empty build folder: setup and TNS at SS,
 hold at FF, cell area without the SRAMs (sign-off's figure); the ECO
-engine's TNS is its threshold-voltage stage's.
+engine's TNS is its threshold-voltage stage's. The top rows' cell area and
+cells are the top's own, without the engines; their overflow is not
+given, since the repair rounds route every signal net again.

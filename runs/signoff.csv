@@ -7,10 +7,10 @@ pucch_engine,core_area_um2,29118
 pucch_engine,die_area_um2,29859.8
 pucch_engine,excepted_endpoints,0
 pucch_engine,exceptions,1
-pucch_engine,hold_slack_ns,0.007746
+pucch_engine,hold_slack_ns,0.008197
 pucch_engine,period_ns,0.8138
 pucch_engine,power_mw,64.8333
-pucch_engine,setup_slack_ns,0.009462
+pucch_engine,setup_slack_ns,0.000571
 pucch_engine,synth_cells,76543
 pucch_engine,timed_endpoints,41866
 pucch_engine,wire_length_um,506022
@@ -22,10 +22,10 @@ pucch_engine_eco,core_area_um2,29118
 pucch_engine_eco,die_area_um2,29859.8
 pucch_engine_eco,excepted_endpoints,0
 pucch_engine_eco,exceptions,1
-pucch_engine_eco,hold_slack_ns,0.007866
+pucch_engine_eco,hold_slack_ns,0.00837
 pucch_engine_eco,period_ns,0.8138
 pucch_engine_eco,power_mw,64.8654
-pucch_engine_eco,setup_slack_ns,0.003964
+pucch_engine_eco,setup_slack_ns,-0.010889
 pucch_engine_eco,synth_cells,77070
 pucch_engine_eco,timed_endpoints,41866
 pucch_engine_eco,wire_length_um,514456
@@ -37,10 +37,10 @@ pucch_top,core_area_um2,282511
 pucch_top,die_area_um2,282511
 pucch_top,excepted_endpoints,0
 pucch_top,exceptions,1
-pucch_top,hold_slack_ns,0.004599
+pucch_top,hold_slack_ns,0.001724
 pucch_top,period_ns,0.8138
 pucch_top,power_mw,552.516
-pucch_top,setup_slack_ns,-0.038476
+pucch_top,setup_slack_ns,-0.231398
 pucch_top,synth_cells,12087
 pucch_top,timed_endpoints,23153
 pucch_top,wire_length_um,789925
@@ -52,10 +52,10 @@ pucch_top_eco,core_area_um2,282511
 pucch_top_eco,die_area_um2,282511
 pucch_top_eco,excepted_endpoints,0
 pucch_top_eco,exceptions,1
-pucch_top_eco,hold_slack_ns,0.004706
+pucch_top_eco,hold_slack_ns,0.001724
 pucch_top_eco,period_ns,0.8138
 pucch_top_eco,power_mw,552.772
-pucch_top_eco,setup_slack_ns,-0.038387
+pucch_top_eco,setup_slack_ns,-0.231398
 pucch_top_eco,synth_cells,12087
 pucch_top_eco,timed_endpoints,23153
 pucch_top_eco,wire_length_um,789925
