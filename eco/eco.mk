@@ -68,14 +68,16 @@ build/pucch_engine/eco_routed.gds build/pucch_engine/eco_routed.spef build/pucch
     build/pucch_engine/eco_routed.def: build/pucch_engine/eco_routed.odb
 
 # the last setup misses of the ECO round, by threshold-voltage swaps, as for
-# the final database, and the nets of the round's router markers routed again
+# the final database, and the nets of the round's router markers routed again,
+# through the same script as the engine's final stage
 build/pucch_engine/hash/eco: FORCE
-	$(call stage_hash,pucch_engine,eco,flow/eco_vt.tcl flow/vt.tcl flow/write_routed.tcl $(call common_inputs,pucch_engine),ECO_VT_MARKERS=1)
+	$(call stage_hash,pucch_engine,eco,flow/eco_vt.tcl flow/vt.tcl flow/write_routed.tcl $(call common_inputs,pucch_engine) \
+	    $(pucch_engine_VT_SCRIPT),ECO_VT_MARKERS=1)
 
 build/pucch_engine/eco.odb: build/pucch_engine/eco_routed.odb build/pucch_engine/hash/eco
 	@rm -f $@ build/pucch_engine/eco.gds
 	$(call run_stage,pucch_engine,eco_vt_saturation,env $(call stage_env,pucch_engine) ECO_INPUT=eco_routed \
-	    ECO_OUTPUT=eco ECO_VT_MARKERS=1 $(OPENROAD) flow/eco_vt.tcl)
+	    ECO_OUTPUT=eco ECO_VT_MARKERS=1 $(OPENROAD) $(or $(pucch_engine_VT_SCRIPT),flow/eco_vt.tcl))
 
 build/pucch_engine/eco.gds build/pucch_engine/eco.spef build/pucch_engine/eco.v build/pucch_engine/eco.def: \
     build/pucch_engine/eco.odb

@@ -66,6 +66,8 @@ build/$1/final.gds build/$1/final.spef build/$1/final.v build/$1/final.def: buil
 endef
 
 pucch_engine_VT_MARKERS := 1
+# DRT-1231 on an untouched net stopped the stage's route once (at four threads)
+pucch_engine_VT_SCRIPT := flow/eco_vt_access.tcl
 $(eval $(call finish_rules,pucch_engine,$(call stage_env,pucch_engine)))
 
 # insertion delay, skew and clock-pin slew, one session a corner and mode

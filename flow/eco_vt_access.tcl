@@ -1,10 +1,12 @@
 # The threshold-voltage stage (flow/eco_vt.tcl) with a retry for pins that
 # the detailed router finds without an access point.
 #
-# The stage routes again only the nets of the round's router markers. On the
-# top's database the router then stopped in its first pass with DRT-1231
-# ("Pin u_dispatch/word_count\[2\]_reg/SI does not have access point") on a
-# net that neither the round nor the stage had touched. Here each such
+# The stage routes again only the nets of the round's router markers. The
+# router then stopped in its first pass with DRT-1231 on a net that neither
+# the round nor the stage had touched, on the top's database ("Pin
+# u_dispatch/word_count\[2\]_reg/SI does not have access point") and on
+# the engine's ("Pin u_decision/queued\[0\]_reg/SI"). Both levels' stages,
+# and the saturation ECO's, run through this script. Here each such
 # error destroys that pin's net's wires as well, so that the router routes
 # it from its guide, and the route runs again, at most eight times. Any other
 # error, a pin that is not found, or a pin without a routed net stops the
