@@ -339,6 +339,26 @@ first move, both times: in ``GlobalRouter::addDirtyNet`` from a
 threshold-voltage swap, and in ``GlobalRouter::getPinGridPositions`` from
 a rebuffer. The ECO engine's -10.9 ps stays open.
 
+Second build from an empty folder
+---------------------------------
+
+So that one ``make signoff`` run carries every step, a second build was
+started from an empty build folder of its own with ``make signoff
+THREADS=4 SIGNOFF_JOBS=4`` at commit ec4bc24 (the same stage files as
+97a2ef8). Stage times at four threads, in seconds: clock 638, global
+route 1,235, detailed route 2,992, routed 135, first round 3,339, second
+round 2,575. The first round ended at -19.7 ps at SS (27 endpoints) once
+routed and extracted. The engine's threshold-voltage stage then swapped
+its way from -24.2 to -12.8 ps, and its route stopped in the first pass
+with DRT-1231 ("Pin u_decision/queued\[0\]_reg/SI does not have access
+point"), as the top's had in the first build, so every later step did not
+run; the reset checks passed. Commit ee73976 runs the engine's stage and
+the ECO engine's through the same retry as the top's, and the run was
+started again with the same command in the same folder. Its stage ran
+into the detailed route's passes without the error when this was
+written; the rest of this build takes longer than one working session
+and is continued by the same command.
+
 Sign-off runs of the top
 ------------------------
 

@@ -85,10 +85,12 @@ ran by the commands of their make steps, after two makes side by side in
 one build folder had rebuilt the engine's intermediate databases (a hash
 race, fixed). A further make in that folder rebuilds the engine from its
 first repair round and the top after it. A second build from an empty
-folder, `make signoff THREADS=4 SIGNOFF_JOBS=4` at commit ec4bc24 (the
-same stage files), had reached the engine's second repair round when
-this was written; it takes longer than one working session, so it is
-continued by the same command in the same folder.
+folder, `make signoff THREADS=4 SIGNOFF_JOBS=4`, stopped in the engine's
+threshold-voltage stage on DRT-1231, which that stage now retries as the
+top's does (commit ee73976); it was started again and had reached that
+stage's detailed route when this was written. It takes longer than one
+working session, so it is continued by the same command in the same
+folder.
 
 The top's second repair round made setup worse (-149.8 to -314.9 ps) by
 routing every signal net again after repairing on placement estimates.
